@@ -1,0 +1,104 @@
+# Ermine-SWC: synthesis, layout stages and equivalence
+
+DESIGN := ermine_swc
+LANES ?= 8
+THREADS ?= 4
+
+BUILD := build/$(DESIGN)
+SYNTH_DIR ?= $(BUILD)/synth
+EQUIV_DIR ?= $(BUILD)/equiv
+
+.PHONY: all synth equiv test clean FORCE
+all: synth
+
+# Platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+SIGNOFF_HELPER_DIR := /opt/signoff
+
+# Slow corner Liberty, LVT and RVT. The first file sets the units (ps, fF), and the macros,
+# whose views are in ns and pF, come last.
+CELL_GROUPS := INVBUF SIMPLE AO OA SEQ
+slow_libs = $(foreach vt,$(1),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+LIBERTY_FILES := $(call slow_libs,RVT LVT) $(MACRO_LIBS)
+LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_128x64.lef
+
+# The platform's barred sizes, and flops that have no scan twin (Q-output x4 and set/reset styles).
+# Scan flops replace the plain ones after the floorplan, so synthesis uses none.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# RTL, in the order of design.json
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(filter-out models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ifeq ($(RTL_FILES),)
+$(error design.json names no RTL files)
+endif
+else
+RTL_FILES := rtl/ermine_pkg.sv $(filter-out rtl/ermine_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+include tools/tools.mk
+
+# Stages run again when the hash of their inputs and settings changes, not when a file's date does.
+# $(call stamp,FILES,SETTINGS) rewrites the target only when that hash differs from the one it holds.
+# The list of what was hashed stays beside it, as TARGET.inputs.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.inputs
+	@echo '$(2)' >> $@.inputs
+	@sha256sum < $@.inputs > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SDC := constraints/func.sdc
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) $(wildcard constraints/*.tcl) tools/synth.tcl $(LIBERTY_FILES) $(LEF_FILES)
+SYNTH_SETTINGS := $(DESIGN) LANES=$(LANES) $(SYNTH_SDC) $(DONT_USE_CELLS) $(SYNTH_VERSION)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(synthesize)
+
+synth: $(SYNTH_NETLIST)
+
+# Layout stages, floorplan to detailed placement
+-include flow/flow.mk
+
+# Equivalence of the RTL with NETLIST, by default the synthesis netlist
+NETLIST ?= $(SYNTH_NETLIST)
+# The layout stages read NETLIST from their environment, so this one stays inside make
+unexport NETLIST
+EQUIV_CLOCKS := clk pclk
+EQUIV_CONSTANTS := scan_en=0
+SCAN_OUTPUTS := scan_out
+EQUIV_BUDGET_S := 1800
+# Layout repair may also pick SLVT cells, so the check reads every threshold voltage
+EQUIV_LIBERTY_FILES := $(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)
+EQUIV_SETTINGS := $(NETLIST) LANES=$(LANES) $(EQUIV_CLOCKS) $(EQUIV_CONSTANTS) $(SCAN_OUTPUTS) $(SYNTH_VERSION) $(EQUIV_VERSION)
+
+$(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(RTL_FILES) $(EQUIV_LIBERTY_FILES) tools/equiv_job.py,$(EQUIV_SETTINGS))
+
+$(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
+	$(prove_equivalence)
+
+equiv: $(EQUIV_DIR)/equivalent
+	@cat $<
+
+# What CI runs on every landing
+test:
+	@test -n "$(PLACE_NETLIST)" || { echo "flow/flow.mk gives no PLACE_NETLIST"; exit 1; }
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci -j $(THREADS)
+	$(MAKE) place
+	$(MAKE) equiv NETLIST=$(PLACE_NETLIST)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

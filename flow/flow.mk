@@ -1,0 +1,80 @@
+# Layout stages, floorplan to detailed placement, included by the Makefile
+
+LAYOUT_DIR := $(BUILD)
+FLOW_SDC ?= constraints/flow.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.tcl)
+LAYOUT_SETTINGS := $(PNR_VERSION) THREADS=$(THREADS)
+LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(THREADS)
+
+# Netlist that CI proves equal to the RTL: the last one before the clock tree
+PLACE_NETLIST := $(LAYOUT_DIR)/8_detail_place.v
+
+.PHONY: floorplan macros pins pdn scan_swap global_place scan_stitch detail_place place
+.PHONY: floorplan_check floorplan_check_bad place_picture
+
+# $(call layout_stage,CHECKPOINT,SCRIPT,INPUT): the checkpoint is redone when the hash of the
+# script, the shared settings, the constraints and the input checkpoint or netlist changes.
+define layout_stage
+$(LAYOUT_DIR)/$(1).sha256: $(3) FORCE
+	$$(call stamp,$(3) flow/$(2).tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),$(LAYOUT_SETTINGS))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@rm -f $$@
+	@echo "$(2): $(LAYOUT_DIR)/$(1).odb"
+	@$(LAYOUT_ENV) $(PNR) flow/$(2).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || \
+	  { grep -h 'FLOW ERROR' $(LAYOUT_DIR)/logs/$(1).log || tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,2_macros,macros,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_pins,pins,$(LAYOUT_DIR)/2_macros.odb))
+$(eval $(call layout_stage,4_pdn,pdn,$(LAYOUT_DIR)/3_pins.odb))
+$(eval $(call layout_stage,5_scan_swap,scan_swap,$(LAYOUT_DIR)/4_pdn.odb))
+$(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/5_scan_swap.odb))
+$(eval $(call layout_stage,7_scan_stitch,scan_stitch,$(LAYOUT_DIR)/6_place.odb))
+$(eval $(call layout_stage,8_detail_place,detail_place,$(LAYOUT_DIR)/7_scan_stitch.odb))
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+	@cat $(LAYOUT_DIR)/reports/floorplan.rpt
+macros: $(LAYOUT_DIR)/2_macros.odb
+pins: $(LAYOUT_DIR)/3_pins.odb
+pdn: $(LAYOUT_DIR)/4_pdn.odb
+scan_swap: $(LAYOUT_DIR)/5_scan_swap.odb
+global_place: $(LAYOUT_DIR)/6_place.odb
+scan_stitch: $(LAYOUT_DIR)/7_scan_stitch.odb
+detail_place: $(LAYOUT_DIR)/8_detail_place.odb
+	@sed -n '1,7p' $(LAYOUT_DIR)/reports/detail_place.rpt
+
+# What CI runs: every stage to detailed placement, then the floorplan check
+place: detail_place floorplan_check
+
+# Floorplan and scan targets on the placed design, in openroad
+CHECK_RUN = openroad -no_init -no_splash -exit checks/floorplan_check.tcl
+
+floorplan_check: $(LAYOUT_DIR)/8_detail_place.odb
+	@CHECK_DEF=$(LAYOUT_DIR)/8_detail_place.def CHECK_CHAINS=$(LAYOUT_DIR)/scan_chains.txt \
+	  $(CHECK_RUN) > $(LAYOUT_DIR)/logs/floorplan_check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|floorplan_check)' $(LAYOUT_DIR)/logs/floorplan_check.log; exit $$status
+
+# The same check on a damaged copy of the placed design, which it must reject
+BAD_CASE_DIR := $(LAYOUT_DIR)/floorplan_bad
+floorplan_check_bad: $(LAYOUT_DIR)/8_detail_place.odb
+	@mkdir -p $(BAD_CASE_DIR)
+	@GOOD_DEF=$(LAYOUT_DIR)/8_detail_place.def GOOD_CHAINS=$(LAYOUT_DIR)/scan_chains.txt BAD_DIR=$(BAD_CASE_DIR) \
+	  openroad -no_init -no_splash -exit tests/cases/floorplan_bad.tcl > $(BAD_CASE_DIR)/make.log 2>&1 || \
+	  { tail -20 $(BAD_CASE_DIR)/make.log; exit 1; }
+	@CHECK_DEF=$(BAD_CASE_DIR)/bad.def CHECK_CHAINS=$(BAD_CASE_DIR)/scan_chains.txt \
+	  $(CHECK_RUN) > $(BAD_CASE_DIR)/check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|floorplan_check)' $(BAD_CASE_DIR)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "floorplan check passed a damaged design"; exit 1; fi; \
+	  echo "floorplan check rejected the damaged design, as it must"
+
+# Layout picture of the detailed placement
+place_picture: $(LAYOUT_DIR)/place.png
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/8_detail_place.odb
+	@PICTURE_DEF=$(LAYOUT_DIR)/8_detail_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/place_picture.log 2>&1 || \
+	  { tail -20 $(LAYOUT_DIR)/logs/place_picture.log; exit 1; }
+	@test -s $@ && echo "picture: $@"

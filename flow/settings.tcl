@@ -1,0 +1,94 @@
+# Layout settings of ermine_swc, by stage of the flow
+
+# Design and run
+set design ermine_swc
+set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/ermine_swc"}]
+set netlist_file [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$results_dir/synth/ermine_swc.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeregfile_128x64}
+set macro_lefs [lmap m $macro_masters {string cat $platform_dir/lef/$m.lef}]
+set macro_libs [lmap m $macro_masters {string cat $platform_dir/lib/NLDM/$m.lib}]
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+# Slow corner (SS, 0.63 V, 100 C) in every Vt that synthesis may pick
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+
+# Cells the layout adds
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# Floorplan: outline and utilization
+set target_utilization 0.45
+set aspect_ratio 1.5
+set notch_width_fraction [expr {1.0 / 3.0}]
+set notch_height_fraction 0.4
+set core_margin 1.08
+
+# Floorplan: east edge of the crossbar column, as a fraction of the die width
+set crossbar_column_fraction 0.26
+
+# Macros
+set macro_halo 2.0
+set pin_channel 4.0
+set bank_register_strip 8.0
+set macro_orientations {R0 MY MX R180}
+set pin_access_gap 0.05
+set pin_access_depth 0.15
+
+# Pins
+set west_pin_layer M4
+set south_pin_layer M5
+set notch_vertical_pin_layer M6
+set notch_horizontal_pin_layer M5
+set pin_corner_clearance 3.0
+set notch_pin_setback 0.1
+
+# Power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 4.32
+set strap_m5_offset 1.0
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 10.8
+set mesh_offset 2.0
+set mesh_cut_pitch 0.114
+
+# Routing: signals on M1 to M7, M8 and M9 carry power only
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Scan
+set scan_chain_count 12
+set scan_band_height 10.0
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_enable_trunk_buffer BUFx8_ASAP7_75t_R
+set scan_enable_leaf_fanout 32
+set scan_enable_trunk_fanout 16
+set sync_first_stage_pattern {*.meta*}
+
+# Placement
+set place_density 0.62
+set slew_margin 10
+set cap_margin 10
