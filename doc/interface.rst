@@ -115,14 +115,8 @@ For a valid entry with magnitudes ``m_a`` and ``m_b`` of the round, the merged v
 ``L = (m_a [+] m_b) [+] (prior_a [+] prior_b)``
 
 in exactly that order, where ``a [+] b = max(0, min(a, b) + T(a + b) - T(abs(a - b)))`` and ``T`` is the log
-correction ``8 * ln(1 + exp(-i/8))`` rounded to the nearest integer:
-
-====== = = = = = = = = = = = = = ======== ============
-``i``  0 1 2 3 4 5 6 7 8 9 ... 12 13 ... 21 22 and more
-``T``  6 5 5 4 4 3 3 3 3 2 ... 2  1  ... 1  0
-====== = = = = = = = = = = = = = ======== ============
-
-that is, ``T(0) = 6``, ``T(1..2) = 5``, ``T(3..4) = 4``, ``T(5..8) = 3``, ``T(9..12) = 2``, ``T(13..21) = 1`` and 0 from 22 on.
+correction ``8 * ln(1 + exp(-i/8))`` rounded to the nearest integer,
+so that ``T(0) = 6``, ``T(1..2) = 5``, ``T(3..4) = 4``, ``T(5..8) = 3``, ``T(9..12) = 2``, ``T(13..21) = 1`` and 0 from 22 on.
 Because boxplus never exceeds its smaller input, ``L`` fits 6 bits.
 
 The weight is ``w = (L * 2^s) / 8`` rounded down, of which the low 8 bits are kept, with ``s`` the round's scale

@@ -1,0 +1,211 @@
+Ermine-SWC design plan
+======================
+
+Ermine-SWC is the soft edge-weight composer beside one decoder of the surface-code decoder controller. Each syndrome
+round it takes up to 256 soft measurements from eight readout lanes and turns them into 8-bit edge weights, which the
+decoder reads from weight banks at the notch of the block's L-shaped outline. The block is one flat level,
+``ermine_swc``, in ASAP7 at 1.125 GHz at the slow corner. What is seen at the ports and registers is specified in
+doc/interface.rst; this document gives the structure, the sizes and the margins behind it.
+
+Sizing
+------
+
+The edge-lane count ``LANES`` sets the size. Each lane adds a map SRAM, a weight bank, two crossbar gather ports and 256
+edges a round. The readout side does not scale. The first synthesis of the full RTL (slow corner, registers kept, before
+scan) gave these counts:
+
+====== ======= ===========
+LANES  cells   macros
+====== ======= ===========
+7      36,723  14
+8      40,571  16
+9      43,508  18
+10     47,377  20
+====== ======= ===========
+
+A lane costs about 3,550 cells, more than twice the first estimate, because the crossbar's level-1 registers and muxes
+grow with the port count. Ten lanes come nearest the planned 50,000 cells, so the block is built with ``LANES = 10``: 20
+macros, 2,560 edges a round and a 640-bit read port. The floorplan below is drawn for ten lanes, and its scripts work
+for seven to ten.
+
+Units and pipeline
+------------------
+
+================== ==================================================================== ==============================
+unit               function                                                             size at ten lanes
+================== ==================================================================== ==============================
+``ro_capture``     input registers of the readout ports, forms ``min(abs(llr), 63)``    8 x 14 flops and the close
+``stage_buf``      256 x 6 staging buffer, written by slot, cleared at the swap         1,536 flops, a clock gate a slot
+``compose_buf``    256 x 6 copy of the closed round, static while it issues             1,536 flops, gated load
+``xbar``           256-to-20 gather in two registered levels, select replicas per tile  about 22,000 cells
+``issue_ctrl``     collection, priming, swap, issue counter, round slot, round-done     small
+``edge_lane``      map read, priors and tags, boxplus tree, quantizer, packer, bank      about 1,500 cells each
+``apb_slave``      APB3 slave on ``pclk``, holding register, request side of crossing   about 550 cells
+``csr``            registers, map access, answer side of crossing                       about 680 cells
+wrappers           ``map_ram``, ``bank_ram``, ``clock_gate``, ``sync_2ff``,
+                   ``reset_sync``
+================== ==================================================================== ==============================
+
+One entry moves through these registered stages, counting edges from the close on the pins in cycle 0 (edge ``n``
+ends cycle ``n-1``):
+
+========================================================== ===================
+stage                                                      edge
+========================================================== ===================
+input register (``ro_capture``)                            1
+staging write of the close-cycle measurements              2
+swap into the compose buffer, staging cleared              3
+crossbar level 1 (32:1 in each group tile) for entry k      4 + k
+crossbar level 2 (8:1 across the tiles), gathered          5 + k
+boxplus level 1 (two stages), level 2 (two stages)         6 + k to 9 + k
+quantizer                                                  10 + k
+packer word register                                       11 + k
+bank write                                                 12 + k, last at 267
+``dec_round_done`` register                                268
+========================================================== ===================
+
+The round latency is therefore 268 cycles against the limit of 270, with 2 spare. The swap comes one edge after the
+staging write so that the close-cycle measurements are in the round, and a write wins over the clear on the same slot
+because a write at the swap edge comes from the cycle after the close.
+
+The select path must hold entry 0 in the replicas at the swap, so the map read, the map register and the replica
+register form a three-stage prefetch that runs three entries ahead of issue. After entry 255 it holds entries 0 to 2 of
+the next round, and a swap in the last issue cycle lets back-to-back rounds follow with no gap. Priming fills the same
+three stages after reset or a map access. The scale and the bank slot travel with each entry, since the last entries of
+round r are still in the pipeline for nine cycles after round r+1 swaps.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The period is 888 ps (1.126 GHz, so that 1.125 GHz holds). Setup uncertainty takes 25 ps and the 5% late derate about
+40 ps of a full path; a flop's clock-to-output and setup take about 80 ps at the slow corner. That leaves about 740 ps of
+logic and wire a stage. The stages were cut to fit:
+
+- Crossbar level 1 is a 32:1 mux of 6 bits behind a local replica of its select, about 550 ps at synthesis.
+- Level 2 is an 8:1 mux across the tiles, most of its budget being wire from the tiles to the column's east side.
+- Boxplus takes two stages a level. The first stage only forms the sum and the signed difference of its inputs, which
+  leaves the 80 ps that the first ECO needs after the gathered register.
+- The quantizer stage is a shift and keeps over 200 ps for the second ECO's rounding and saturation.
+- The map SRAM's output (218 ps clock-to-output in its typical-only view, derated by 10%) goes straight into the map
+  register in the macro's pin channel.
+
+Port budgets leave 888 - 480 - 25 = 383 ps from a readout pin to its input register, 888 - 320 - 25 = 543 ps for the
+decoder address, and 888 - 350 - 25 = 513 ps from a read-data register to its pin. Every port is registered next to its
+pin, so these paths are short wires and a flop.
+
+Clocks, resets and modes
+------------------------
+
+================ ======== ================================================ ==============
+clock            port     functional mode                                  shift mode
+================ ======== ================================================ ==============
+``clk``          ``clk``  0.888 ns                                         10 ns
+``pclk``         ``pclk`` 10 ns, asynchronous to ``clk``                   10 ns, in phase
+================ ======== ================================================ ==============
+
+Modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1). Uncertainty is 25 ps for setup and 8 ps for hold in
+every mode, with 5% OCV on cells and nets and 10% on the SRAMs, whose only timing view is typical. Setup is timed at SS,
+hold at SS and FF.
+
+Only the four-phase handshake between ``apb_slave`` and ``csr`` and the core reset state cross between the clocks. The
+request, the acknowledge and the core reset state each enter a two-flop synchronizer, and the payload and the answer are
+held while their strobe is up. Each crossing and each reset input is bounded by a ``set_max_delay`` of one core period.
+
+Resets are synchronous to their own clock in both edges. ``reset_sync`` is a plain two-flop synchronizer, so the reset
+of every other flop changes only on a clock edge and is timed as an ordinary one-cycle path, and no flop needs a reset
+pin (ASAP7's scan flops have none). The minimum reset length of 60 ns follows from what it must clear: two ``clk`` and
+two ``pclk`` edges for the synchronizers, two more ``pclk`` edges for the core reset state to reach the APB side and end a
+waiting transfer, and a request in flight, which the core finishes within about ten ``clk`` cycles.
+
+Memories
+--------
+
+============================= ============= ===== ================= ====================================
+macro                         use           count size (um)         view
+============================= ============= ===== ================= ====================================
+``fakeram_256x64`` (1RW)      edge map      10    16.72 x 42.0      typical only, 218 ps clock-to-output
+``fakeregfile_128x64`` (1R1W) weight bank   10    8.36 x 33.6       typical only
+============================= ============= ===== ================= ====================================
+
+Both sit behind ``map_ram`` and ``bank_ram``, with behavioral models of our own in models/. Timing and power of the
+macros, and every figure that depends on them, are estimates. A bank holds four rounds at word address
+``{round_slot[1:0], edge[7:3]}``.
+
+Every macro clock pin is gated by its use: a map by issue or an APB map access, a bank's write clock by the packer's
+write strobe and its read clock by the registered ``dec_ren``. An idle macro draws no clock power.
+
+Floorplan
+---------
+
+The outline is an L, a 1.5:1 bounding box less its north-east corner (a third of the width, 40% of the height), which
+goes to the decoder. It is derived by the floorplan script from the synthesized area and the area that scan adds, at a
+starting utilization of 45% measured on the L:
+
+============================== ======================
+die bounding box               265.25 x 176.58 um
+notch                          88.56 x 70.74 um
+die area of the L              40,573 um2
+core area of the L             39,623 um2
+standard cells (synthesis)     7,084 um2
+scan additions                 809 um2 (10,557 flops)
+macros                         9,831 um2
+utilization on the L           44.7%
+============================== ======================
+
+- The west column holds readout capture, staging, the compose buffer and the crossbar, about 45% of the standard-cell
+  area. Its width (40.7 um) is derived from that area at a local density of 0.5 rather than fixed, because with ten lanes
+  the upper arm must hold five maps.
+- Maps 0 to 4 stand in a row along the north edge of the upper arm and maps 5 to 9 along the south edge, east of the
+  column, with their pins facing west and each map's output register in its pin channel. The north row ends 20 um short of
+  the notch's vertical inner edge.
+- The lane datapaths fill the middle band (86 um) between the two map rows.
+- All ten banks stand under the notch's horizontal inner edge in two rows of five, pins facing west toward the lanes,
+  with an 8 um strip of read-data registers between the upper row and the notch.
+- ``apb_slave`` and ``csr`` sit in the south-west near the APB pins.
+
+Macros are placed in R0 or MX only, so their M4 pins stay horizontal. Keep-outs are 2 um around each macro, and the pin
+sides have channels of at least 4 um. The floorplan script checks that the macros, keep-outs and channels fit before
+anything is placed. The inner corner pinches the path from the crossbar to the banks, so global-routing overflow there is
+judged first.
+
+Placement regions for the eight crossbar tiles down the west column were tried at eight lanes. They put 15 to 21% of the
+die over routing capacity and doubled the wirelength, so the tiles are left to the placer, which keeps each tile's
+staging, compose and level-1 cells together around level 2.
+
+Pins
+~~~~
+
+=================== ====================================================================== =====
+edge                ports                                                                  count
+=================== ====================================================================== =====
+west                ``ro_valid``, ``ro_llr``, ``ro_index`` by readout lane, ``ro_close``   113
+notch, vertical     ``dec_ren``, ``dec_raddr``, ``dec_rdata`` of the lanes beside it       see
+notch, horizontal   ``dec_round_done``, ``dec_round_slot``, ``dec_rdata`` of the others    doc/
+south               APB (west part), scan, ``clk`` and ``rst_n`` (middle)                  114
+=================== ====================================================================== =====
+
+The decoder port has 651 pins on 159 um of notch edge, at a pitch of about 0.22 um on M5 and M6. The pin order agreed
+for the decoder is listed in doc/integration.rst.
+
+Power, clock and scan
+---------------------
+
+Signals route on M1 to M7; M8 and M9 carry power. The grid has M1 and M2 followpins, M5 straps that also cross the
+macros' M4 supply pins, and an M8/M9 mesh whose M9 straps are the block's supply pins, joined by via stacks. The notch has
+no grid. Static IR drop is held to 3% per rail with 3 mW for each map and 2 mW for each bank, which sign-off adds to the
+power that the macros' placeholder views state, so the analysis is conservative. The block is flat, so the whole 3% is
+its own; a chip-level grid above it must be budgeted separately.
+
+The ``clk`` tree is built from the middle of the L with the macros on the register tree, and the ``pclk`` tree stays in
+the south-west. Scan has 12 chains of about 880 flops, stitched by location after the first global placement. In shift
+both clocks run at 10 ns in phase, and the one chain that passes from ``pclk`` registers to ``clk`` registers gets a
+lockup latch. SLVT stays at or below 28% of cells.
+
+ECO readiness
+-------------
+
+The first ECO clamps each gathered magnitude at 48 between the gathered register and boxplus level 1, so that stage keeps
+at least 80 ps of setup slack at SS. The second makes the quantizer round half up, saturate at 255 and set a sticky
+per-lane flag read through the reserved ``SATURATION`` register, so the quantizer stage keeps at least 200 ps and eight
+flops can join existing clock leaves and chains. Spare gates and flops sit beside the quantizers and the gathered
+registers. Each ECO adds or moves at most 1% of instances, with the clock tree, macros and pins frozen.
