@@ -13,6 +13,10 @@ PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM = poppy sim
 SIM_VERILATE = poppy verilate
 
+# Gate-level simulation in four states, with the kit's cell models and no timing:
+# $(call gate_sim,FILE_LIST,BENCH,PARAMETERS,PLUSARGS), each parameter and plusarg as NAME=VALUE
+gate_sim = $(SIM) -nospecify --threads $(THREADS) --seed 1 -f $(1) --top $(2) $(addprefix -G,$(3)) $(addprefix +,$(4))
+
 # Synthesis
 # The script reads its settings from the environment, so that they stay in one place here.
 define synthesize
@@ -46,3 +50,9 @@ define prove_equivalence
 	  status=$$?; grep -h 'Verdict' eqcheck.out; exit $$status
 	@{ echo "$(NETLIST)"; grep -h 'Verdict' $(EQUIV_DIR)/eqcheck.out; } > $(EQUIV_DIR)/equivalent
 endef
+
+# The project's tools, for CI to check that the machine has them
+TOOL_NAMES := gatesyn laypnr poppy eqcheck
+.PHONY: tool_names
+tool_names:
+	@echo $(TOOL_NAMES)
