@@ -1,7 +1,7 @@
 # Ermine-SWC: synthesis, layout stages and equivalence
 
 DESIGN := ermine_swc
-LANES ?= 8
+LANES ?= 10
 THREADS ?= 4
 
 BUILD := build/$(DESIGN)
@@ -69,6 +69,7 @@ synth: $(SYNTH_NETLIST)
 
 # Layout stages, floorplan to detailed placement
 -include flow/flow.mk
+-include checks/checks.mk
 
 # Equivalence of the RTL with NETLIST, by default the synthesis netlist
 NETLIST ?= $(SYNTH_NETLIST)

@@ -1,6 +1,6 @@
 // Ermine-SWC soft edge-weight composer
 module ermine_swc #(
-  parameter int LANES = 8
+  parameter int LANES = 10
 ) (
   // Core clock and reset
   input  logic                  clk,
