@@ -36,7 +36,17 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "defines": ["ERMINE_LANES=10"],
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=values",
+      "+test=rounds",
+      "+test=contention",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_reset"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/ermine_ref.sv",
