@@ -1,15 +1,28 @@
 # Procedures shared by the layout stages
 
 source [file join [file dirname [info script]] settings.tcl]
+set stage_start [clock seconds]
 
 proc fail {message} {
   puts "FLOW ERROR: $message"
   exit 1
 }
 
-proc read_libraries {} {
-  foreach lib [concat $::slow_libs $::macro_libs] {
-    read_liberty $lib
+# One corner (slow) up to placement. From the clock tree on, also the fast
+# one for hold, each with the macros' typical views.
+proc read_libraries {{corners ss}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set libs [expr {$corner eq "ff" ? $::fast_libs : $::slow_libs}]
+    foreach lib [concat $libs $::macro_libs] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
 }
 
@@ -27,15 +40,20 @@ proc read_checked_sdc {file} {
   }
 }
 
-proc open_stage {odb {with_sdc 1}} {
+# After the clock tree the constraints are read with clock_tree_built set,
+# so that port budgets count from the registers' mean clock arrival.
+proc open_stage {odb {with_sdc 1} {corners ss}} {
   if {![file exists $odb]} {
     fail "checkpoint $odb not found"
   }
   set_thread_count $::thread_count
-  read_libraries
+  read_libraries $corners
   read_db $odb
   if {$with_sdc} {
     read_checked_sdc $::sdc_file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
   }
   source $::rc_script
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -121,8 +139,58 @@ proc scan_twin {master_name} {
   return ""
 }
 
+# Standard-cell area of the netlist, and what the scan swap and stitching
+# will add to it: scan twins, two lockup latches a chain, scan_en leaves
+proc logic_area {} {
+  set db [ord::get_db]
+  set cells 0.0
+  set scan 0.0
+  set flops 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $::tap_master} {
+      continue
+    }
+    set cells [expr {$cells + [master_area $master]}]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set scan [expr {$scan + [master_area [$db findMaster $twin]] - [master_area $master]}]
+      incr flops
+    }
+  }
+  set lockups [expr {2 * $::scan_chain_count * [master_area [$db findMaster $::lockup_master]]}]
+  set buffers [expr {ceil($flops / double($::scan_enable_leaf_fanout))
+                     * [master_area [$db findMaster $::scan_enable_leaf_buffer]]}]
+  return [dict create cells $cells scan [expr {$scan + $lockups + $buffers}] flops $flops]
+}
+
 proc master_area {master} {
   return [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+}
+
+# Clock pins of the SRAMs, as their Liberty views mark them
+proc macro_clock_iterms {} {
+  set found {}
+  foreach inst [find_macros] {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set lib_pin [lindex [get_lib_pins -quiet */$master/[[$iterm getMTerm] getName]] 0]
+      if {$lib_pin ne "" && [get_property $lib_pin is_clock]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# The clock gate that drives an SRAM clock pin alone
+proc sram_clock_gate {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      return [$other getInst]
+    }
+  }
+  fail "clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
 }
 
 # Macros of one master, as a dictionary from lane number to instance
@@ -247,5 +315,46 @@ proc check_constrained {} {
   puts -nonewline $log
   if {[regexp -line {^Warning: .*$} $log]} {
     fail "timing constraints leave endpoints or registers unchecked"
+  }
+}
+
+# Figures of a stage from the clock tree on: setup at SS, hold at SS and
+# FF, cell area, utilization on the L, SLVT share and run time. Lines of
+# the stage's own go first.
+proc report_stage {name {lines {}}} {
+  set utilization [l_utilization]
+  set slvt 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER" || $master eq $::tap_master} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+  file mkdir $::results_dir/reports
+  set report [open $::results_dir/reports/$name.rpt w]
+  foreach line $lines {
+    puts $report $line
+  }
+  puts $report [format "setup WNS, TNS at SS     %8.1f ps %10.1f ps" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
+  puts $report [format "hold WNS, TNS at SS      %8.1f ps %10.1f ps" [worst_slack -min -corner ss] [total_negative_slack -min -corner ss]]
+  puts $report [format "hold WNS, TNS at FF      %8.1f ps %10.1f ps" [worst_slack -min -corner ff] [total_negative_slack -min -corner ff]]
+  puts $report [format "standard cells           %8d, %.1f um2 with taps" $cells [dict get $utilization cells]]
+  puts $report [format "utilization on the L     %8.1f %%" [dict get $utilization percent]]
+  puts $report [format "SLVT share               %8.1f %%" [expr {100.0 * $slvt / max(1, $cells)}]]
+  puts $report [format "run time                 %8d s" [expr {[clock seconds] - $::stage_start}]]
+  close $report
+  puts [exec cat $::results_dir/reports/$name.rpt]
+}
+
+proc check_legal {when} {
+  with_output_to_variable placement_log { check_placement -verbose }
+  puts -nonewline $placement_log
+  if {[regexp -nocase {violat|fail|overlap|not placed} $placement_log]} {
+    fail "placement is not legal $when"
   }
 }

@@ -4,15 +4,15 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage $results_dir/7_scan_stitch.odb
 
+# A buffer on every input port, since several inputs would otherwise
+# drive gates of the reset and valid logic straight from the pin
+buffer_ports -inputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 improve_placement
-with_output_to_variable placement_log { check_placement -verbose }
-puts -nonewline $placement_log
-if {[regexp -nocase {violat|fail|overlap|not placed} $placement_log]} {
-  fail "placement is not legal"
-}
+check_legal "after detailed placement"
 
 check_macros
 check_supplies

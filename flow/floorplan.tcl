@@ -17,28 +17,14 @@ read_checked_sdc $sdc_file
 check_constrained
 
 # Area after scan insertion
-set cell_area 0.0
 set macro_area 0.0
-set scan_area 0.0
-set flop_count 0
-set db [ord::get_db]
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [master_area $master]}]
-    continue
-  }
-  set cell_area [expr {$cell_area + [master_area $master]}]
-  set twin [scan_twin [$master getName]]
-  if {$twin ne ""} {
-    set scan_master [$db findMaster $twin]
-    set scan_area [expr {$scan_area + [master_area $scan_master] - [master_area $master]}]
-    incr flop_count
-  }
+foreach inst [find_macros] {
+  set macro_area [expr {$macro_area + [master_area [$inst getMaster]]}]
 }
-set lockup_area [expr {2 * $scan_chain_count * [master_area [$db findMaster $lockup_master]]}]
-set buffer_area [expr {ceil($flop_count / double($scan_enable_leaf_fanout)) * [master_area [$db findMaster $scan_enable_leaf_buffer]]}]
-set scan_area [expr {$scan_area + $lockup_area + $buffer_area}]
+set logic [logic_area]
+set cell_area [dict get $logic cells]
+set scan_area [dict get $logic scan]
+set flop_count [dict get $logic flops]
 set logic_area [expr {$cell_area + $scan_area}]
 
 # Bounding box W x H with W = 1.5 H, less a notch of W/3 x 0.4 H. The core

@@ -10,7 +10,7 @@ LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) RESULTS_DIR=$(
 # Netlist that CI proves equal to the RTL: the last one before the clock tree
 PLACE_NETLIST := $(LAYOUT_DIR)/8_detail_place.v
 
-.PHONY: floorplan macros pins pdn scan_swap global_place scan_stitch detail_place place
+.PHONY: floorplan macros pins pdn scan_swap global_place scan_stitch detail_place place cts route final gds
 .PHONY: floorplan_check floorplan_check_bad place_picture
 
 # $(call layout_stage,CHECKPOINT,SCRIPT,INPUT): the checkpoint is redone when the hash of the
@@ -35,6 +35,9 @@ $(eval $(call layout_stage,5_scan_swap,scan_swap,$(LAYOUT_DIR)/4_pdn.odb))
 $(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/5_scan_swap.odb))
 $(eval $(call layout_stage,7_scan_stitch,scan_stitch,$(LAYOUT_DIR)/6_place.odb))
 $(eval $(call layout_stage,8_detail_place,detail_place,$(LAYOUT_DIR)/7_scan_stitch.odb))
+$(eval $(call layout_stage,9_cts,cts,$(LAYOUT_DIR)/8_detail_place.odb))
+$(eval $(call layout_stage,10_route,route,$(LAYOUT_DIR)/9_cts.odb))
+$(eval $(call layout_stage,11_finish,finish,$(LAYOUT_DIR)/10_route.odb))
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 	@cat $(LAYOUT_DIR)/reports/floorplan.rpt
@@ -46,6 +49,12 @@ global_place: $(LAYOUT_DIR)/6_place.odb
 scan_stitch: $(LAYOUT_DIR)/7_scan_stitch.odb
 detail_place: $(LAYOUT_DIR)/8_detail_place.odb
 	@sed -n '1,7p' $(LAYOUT_DIR)/reports/detail_place.rpt
+cts: $(LAYOUT_DIR)/9_cts.odb
+	@cat $(LAYOUT_DIR)/reports/cts.rpt | sed -n '1,/^run time/p'
+route: $(LAYOUT_DIR)/10_route.odb
+	@cat $(LAYOUT_DIR)/reports/route.rpt
+final: $(LAYOUT_DIR)/11_finish.odb
+	@cat $(LAYOUT_DIR)/reports/final.rpt | sed -n '1,/^run time/p'
 
 # What CI runs: every stage to detailed placement, then the floorplan check
 place: detail_place floorplan_check
@@ -78,3 +87,34 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/8_detail_place.odb
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/place_picture.log 2>&1 || \
 	  { tail -20 $(LAYOUT_DIR)/logs/place_picture.log; exit 1; }
 	@test -s $@ && echo "picture: $@"
+
+# GDS of the final DEF, with the kit's cell layouts. The SRAMs have no
+# layout in the kit and stay empty cells, which sign-off takes as black boxes.
+FINAL_DIR := $(LAYOUT_DIR)/final
+GDS_FILE := $(FINAL_DIR)/$(DESIGN).gds
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+BLACK_BOXES := fake.*
+GDS_INPUTS := $(FINAL_DIR)/$(DESIGN).def flow/gds.py $(KLAYOUT_TECH) $(LEF_FILES) $(CELL_GDS)
+
+$(FINAL_DIR)/gds.sha256: $(LAYOUT_DIR)/11_finish.odb FORCE
+	$(call stamp,$(GDS_INPUTS),$(BLACK_BOXES))
+
+$(GDS_FILE): $(FINAL_DIR)/gds.sha256
+	@rm -f $@
+	@echo "gds: $@"
+	@$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	  --lef $(LEF_FILES) --gds $(CELL_GDS) --black-box '$(BLACK_BOXES)' --out $@ \
+	  > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/logs/gds.log
+
+# Small picture of the final layout
+FINAL_PICTURE := $(FINAL_DIR)/$(DESIGN).png
+$(FINAL_PICTURE): $(LAYOUT_DIR)/11_finish.odb
+	@PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_FILE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/final_picture.log 2>&1 || \
+	  { tail -20 $(LAYOUT_DIR)/logs/final_picture.log; exit 1; }
+	@test -s $@ && echo "picture: $@"
+
+gds: $(GDS_FILE) $(FINAL_PICTURE)

@@ -35,9 +35,15 @@ proc macro_size {inst} {
 lassign [macro_size [dict get $maps 0]] map_w map_h
 lassign [macro_size [dict get $banks 0]] bank_w bank_h
 
+# Crossbar column, as wide as its share of the logic needs at its own
+# density over the full height of the core
+set logic [logic_area]
+set crossbar_area [expr {$crossbar_area_share * ([dict get $logic cells] + [dict get $logic scan])}]
+set crossbar_width [expr {$crossbar_area / ($crossbar_density * ($core_y1 - $core_y0))}]
+set crossbar_x [expr {$core_x0 + $crossbar_width}]
+
 # Every macro has its pins on the west edge, so each one gets the pin
 # channel on its west side and the keep-out on its east side.
-set crossbar_x [expr {$crossbar_column_fraction * $width}]
 set map_pitch [expr {$map_w + $pin_channel + $macro_halo}]
 set bank_pitch [expr {$bank_w + $pin_channel + $macro_halo}]
 
@@ -95,8 +101,10 @@ if {$middle_band < $map_h / 2} {
 }
 set fit [list \
   [format "fit: %d lanes, maps %.2f x %.2f um, banks %.2f x %.2f um" $lanes $map_w $map_h $bank_w $bank_h] \
-  [format "fit: north map row from %.2f to %.2f um with its keep-out, vertical inner edge at %.2f um" \
-     $crossbar_x $north_end [expr {$notch_x - $core_margin}]] \
+  [format "fit: crossbar column %.2f um wide for %.0f um2 at density %.2f" \
+     $crossbar_width $crossbar_area $crossbar_density] \
+  [format "fit: north map row from %.2f to %.2f um with its keep-out, vertical inner edge at %.2f um, %.2f um spare" \
+     $crossbar_x $north_end [expr {$notch_x - $core_margin}] [expr {$notch_x - $core_margin - $north_end}]] \
   [format "fit: south map row to %.2f um, bank pin channel from %.2f um" $south_end [expr {$bank_west - $pin_channel}]] \
   [format "fit: bank rows from %.2f to %.2f um, register strip %.2f um, middle band %.2f um" \
      $lower_y [expr {$upper_y + $bank_h}] $bank_register_strip $middle_band]]

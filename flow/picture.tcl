@@ -15,7 +15,8 @@ read_def $def_file
 # display controls are out of reach without a window, so they go to
 # save_image as options.
 set grid_shown [expr {[info exists ::env(PICTURE_GRID)] && $::env(PICTURE_GRID) ? "true" : "false"}]
-save_image -width 1200 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width \
   -display_option [list Nets/Power $grid_shown] \
   -display_option [list Nets/Ground $grid_shown] \
   -display_option {Instances/Physical/* false} \

@@ -97,11 +97,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 spread_pins {ro_close} west [expr {$core_y0 + 4 * $tile_height - 0.5}] [expr {$core_y0 + 4 * $tile_height + 0.5}]
 
-# APB and scan, south edge, in the crossbar column west of the map row
+# APB and scan, south edge, in the crossbar column west of the map row.
+# The column ends at the pin channel of the westernmost map.
 set apb [concat [bits paddr 15 0] {psel penable pwrite presetn pclk pready pslverr} \
                 [bits pwdata 31 0] [bits prdata 31 0]]
 set scan [concat {scan_en} [bits scan_in 11 0] [bits scan_out 11 0]]
-set crossbar_x [expr {$crossbar_column_fraction * $width}]
+set map_west [tcl::mathfunc::min {*}[lmap inst [dict values [macros_by_lane fakeram_256x64]] {lindex [box_of $inst] 0}]]
+set crossbar_x [expr {$map_west - $pin_channel}]
 set apb_end [expr {$pin_corner_clearance + 0.75 * ($crossbar_x - $pin_corner_clearance)}]
 spread_pins $apb south $pin_corner_clearance $apb_end
 spread_pins $scan south $apb_end $crossbar_x

@@ -29,6 +29,16 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 
+# Fast corner (FF) for hold, in the same Vts
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
+                 SEQ_%s_FF_nldm_220123.lib SIMPLE_%s_FF_nldm_211120.lib.gz} {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
 # Cells the layout adds
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -41,8 +51,12 @@ set notch_width_fraction [expr {1.0 / 3.0}]
 set notch_height_fraction 0.4
 set core_margin 1.08
 
-# Floorplan: east edge of the crossbar column, as a fraction of the die width
-set crossbar_column_fraction 0.26
+# Floorplan: crossbar column. The crossbar's cells are about 45% of the
+# standard-cell area. Its 256 inputs fan out to every gather port, so the
+# column is sized for a local density of 0.5, below the placer's target,
+# to leave its wires room.
+set crossbar_area_share 0.45
+set crossbar_density 0.5
 
 # Macros
 set macro_halo 2.0
@@ -89,6 +103,34 @@ set scan_enable_trunk_fanout 16
 set sync_first_stage_pattern {*.meta*}
 
 # Placement
+set port_buffer BUFx3_ASAP7_75t_R
 set place_density 0.62
 set slew_margin 10
 set cap_margin 10
+
+# Clock tree. Its buffers are LVT, which shortens the insertion delay and
+# with it the share of the clock paths that on-chip variation reaches.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+
+# Register skew is held to 5% of the period, the spread that sign-off
+# allows port registers around the mean arrival. SRAM clock pins, each
+# behind its own gate, may lie a little further from that mean.
+set clock_skew_limit 44
+set macro_clock_offset 50
+
+# Repair after the tree and at global route (ps). Sign-off read the hold
+# slack of the readout inputs at FF about 6 ps below the flow's own
+# figure, so hold keeps more in hand than setup.
+set setup_margin 10
+set hold_margin 20
+
+# Routing: detailed routing starts only above this setup WNS (ps)
+set route_gate_wns -20
+
+# Fillers in every Vt, since each must match the implant of its row
+set filler_masters {}
+foreach vt {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
