@@ -92,12 +92,42 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 equiv: $(EQUIV_DIR)/equivalent
 	@cat $<
 
-# What CI runs on every landing
+# What CI runs on every landing. Each step runs even when an earlier one fails, and the
+# closing line counts them.
+CI_STEPS := ci_function place floorplan_check_bad ci_equiv ci_early
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: test $(CI_STEPS)
 test:
-	@test -n "$(PLACE_NETLIST)" || { echo "flow/flow.mk gives no PLACE_NETLIST"; exit 1; }
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci -j $(THREADS)
-	$(MAKE) place
-	$(MAKE) equiv NETLIST=$(PLACE_NETLIST)
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Lock, design, bench, coverage and mutants on the RTL
+ci_function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
+
+# The placed netlist, proved equal to the RTL
+ci_equiv: place
+	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST)
+
+# Constraints and taps of the placed design in every mode and corner
+ci_early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def --out build/signoff/ci_early -j $(THREADS)
+
+# Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
+SIGNOFF_OUT := build/signoff/$(DESIGN)-base
+.PHONY: signoff
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS); status=$$?; \
+	  $(MAKE) --no-print-directory checks IR_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)
