@@ -24,8 +24,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # The stacked vias from M5 to M8 pass V6, whose default arrays break the
 # deck's cut spacing, and the M8 to M9 arrays break it too: both get a
-# wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]
+# wider cut pitch. The stack's M6 pad spans as many rows as the M8 strap is
+# wide, and M6 allows at most 0.64 um across its direction, so the stack
+# keeps to a few rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch] \
+  -max_rows $mesh_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]
 
 # Macros: the core's M5 straps run on over them and drop onto their M4

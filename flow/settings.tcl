@@ -85,6 +85,7 @@ set mesh_spacing 1.6
 set mesh_pitch 10.8
 set mesh_offset 2.0
 set mesh_cut_pitch 0.114
+set mesh_stack_rows 3
 
 # Routing: signals on M1 to M7, M8 and M9 carry power only
 set signal_layers M2-M7
