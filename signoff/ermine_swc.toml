@@ -63,3 +63,9 @@ reason = "answer, held while the acknowledge is up and taken by the APB side onl
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from one clock's registers to the other's"
+
+# Activity for power: the workload run, with the maps loaded at the signed-off pclk period
+[power]
+workload = "test=workload +load_pclk_ns=10"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -943,6 +943,7 @@ module ermine_swc_tb;
   endtask
 
   // Maps are loaded with a fast pclk to save simulation time; every check runs at 10 ns.
+  // The power run loads at 10 ns too (+load_pclk_ns=10), so that no clock runs faster than signed off.
   real load_pclk = 1.3;
 
   task automatic set_pclk(input real period);
@@ -1529,6 +1530,7 @@ module ermine_swc_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("load_pclk_ns=%f", load_pclk));
     $display("test %s, clk %0.3f ns, pclk %0.3f ns", test_name, clk_period, pclk_period);
     power_up();
     case (test_name)
