@@ -70,6 +70,7 @@ synth: $(SYNTH_NETLIST)
 # Layout stages, floorplan to detailed placement
 -include flow/flow.mk
 -include checks/checks.mk
+-include flow/handoff.mk
 
 # Equivalence of the RTL with NETLIST, by default the synthesis netlist
 NETLIST ?= $(SYNTH_NETLIST)
