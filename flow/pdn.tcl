@@ -15,8 +15,8 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
   -pitch $strap_m5_pitch -offset $strap_m5_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing $mesh_m8_spacing \
+  -pitch $mesh_m8_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -24,11 +24,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # The stacked vias from M5 to M8 pass V6, whose default arrays break the
 # deck's cut spacing, and the M8 to M9 arrays break it too: both get a
-# wider cut pitch. The stack's M6 pad spans as many rows as the M8 strap is
-# wide, and M6 allows at most 0.64 um across its direction, so the stack
-# keeps to a few rows.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch] \
-  -max_rows $mesh_stack_rows
+# wider cut pitch. The stack's M6 pad is as tall as the M8 strap is wide, and
+# M6 allows at most 0.64 um across its direction, so the M8 straps are
+# narrower than M9's and twice as many.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]
 
 # Macros: the core's M5 straps run on over them and drop onto their M4

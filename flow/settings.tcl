@@ -85,7 +85,9 @@ set mesh_spacing 1.6
 set mesh_pitch 10.8
 set mesh_offset 2.0
 set mesh_cut_pitch 0.114
-set mesh_stack_rows 3
+set mesh_m8_width 0.576
+set mesh_m8_spacing 0.576
+set mesh_m8_pitch 5.4
 
 # Routing: signals on M1 to M7, M8 and M9 carry power only
 set signal_layers M2-M7
