@@ -130,6 +130,12 @@ signoff: gds
 	  $(MAKE) --no-print-directory checks IR_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	  exit $$status
 
+# The README's layout picture, drawn by the flow and reduced to 64 colours
+.PHONY: doc_picture
+doc_picture: $(BUILD)/final/$(DESIGN).png
+	@mkdir -p doc/images
+	convert $< -colors 64 PNG8:doc/images/$(DESIGN).png
+
 clean:
 	rm -rf $(BUILD)
 

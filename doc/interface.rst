@@ -84,6 +84,12 @@ Contention
 A close whose round cannot swap yet, because the previous round is still issuing, is held. Its round swaps right after
 the previous round's last issue cycle, with no gap. Measurements that arrive while a close is held join the held round
 and set ``STATUS.overrun``. A second close while one is held sets ``STATUS.overrun`` and merges into the held round.
+
+In general, with round ``n`` closed on the pins in cycle ``c(n)``, its swap happens at the edge that ends cycle
+``S(n) - 1``, where ``S(n) = max(c(n) + 3, S(n-1) + 256)``, and a measurement on the pins in cycle ``t`` belongs to the
+round ``n`` for which ``S(n-1) <= t + 2 < S(n)``. For example, with closes in cycles 0 and 255, the second round swaps at
+edge 259, so measurements up to cycle 256 join it, those in the cycles after its close (here cycle 256) set ``overrun``,
+and those from cycle 257 on belong to the round after it.
 ``STATUS.busy`` reads 1 while a close is held, while a round issues, and until the round's ``dec_round_done``.
 
 Round slots

@@ -1,0 +1,101 @@
+Runs
+====
+
+One row for each run that decided something, failed ones included. Figures are setup and hold at the slow corner (SS)
+unless marked FF, in ps; rows with sign-off give sign-off's figures, the others the flow's. Global-routing overflow counts gcell edges short of tracks after repair. Area is standard
+cells with taps, without macros. Each run has a short record beside this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 12 8 6 12 9 6 10 15
+
+   * - run
+     - lanes
+     - stage reached
+     - WNS
+     - TNS
+     - hold SS / FF
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - lane sweep
+     - 7 to 10
+     - synthesis
+     - -18.4
+     - -192.7
+     - n/a
+     - n/a
+     - n/a
+     - 7,084 (10 lanes)
+     - lane_sweep.rst
+   * - tile regions
+     - 8
+     - global placement
+     - n/a
+     - n/a
+     - n/a
+     - 15 to 21% of die
+     - n/a
+     - n/a
+     - tile_regions.rst
+   * - eight-lane placement
+     - 8
+     - detailed placement
+     - +76.2
+     - 0
+     - -6.8 (no tree)
+     - 5 (estimate)
+     - n/a
+     - n/a
+     - tile_regions.rst
+   * - first route
+     - 10
+     - GDS
+     - +77.0
+     - 0
+     - +11.4 / +8.2
+     - 0
+     - 0
+     - 8,959
+     - first_route.rst
+   * - clock gates held
+     - 10
+     - GDS
+     - +116.6
+     - 0
+     - +46.0 / +15.4
+     - 0
+     - 0
+     - 9,074
+     - first_route.rst
+   * - first sign-off
+     - 10
+     - GDS, sign-off
+     - +123.2
+     - 0
+     - +44.0 / +13.5
+     - 0
+     - 432
+     - 8,813
+     - first_signoff.rst
+   * - via stacks of three rows
+     - 10
+     - GDS, sign-off
+     - +74.2
+     - 0
+     - +28.1 / +4.3
+     - 0
+     - 0
+     - 8,806
+     - ir_grid.rst
+   * - narrow M8 straps
+     - 10
+     - GDS, sign-off (PASS)
+     - +111.3
+     - 0
+     - +37.6 / +10.7
+     - 0
+     - 0
+     - 8,827
+     - ir_grid.rst
