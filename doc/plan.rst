@@ -206,6 +206,16 @@ ECO readiness
 
 The first ECO clamps each gathered magnitude at 48 between the gathered register and boxplus level 1, so that stage keeps
 at least 80 ps of setup slack at SS. The second makes the quantizer round half up, saturate at 255 and set a sticky
-per-lane flag read through the reserved ``SATURATION`` register, so the quantizer stage keeps at least 200 ps and eight
-flops can join existing clock leaves and chains. Spare gates and flops sit beside the quantizers and the gathered
-registers. Each ECO adds or moves at most 1% of instances, with the clock tree, macros and pins frozen.
+per-lane flag read through the reserved ``SATURATION`` register, so the quantizer stage keeps at least 200 ps and ten
+flops (one a lane) can join existing clock leaves and chains. On the signed-off layout the stage behind the gathered
+registers has 202.5 ps of setup slack and the quantizer stage 402.3 ps (flow's final report, commit 0f2125f).
+Revision A places no spare cells: the ECO stages add their cells into the free rows near those registers, which the
+45% starting utilization leaves. Each ECO adds or moves at most 1% of instances, with the clock tree, macros and pins
+frozen.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8232a91, the ten-lane build that the base revision signs off with. After it, an RTL change
+needs a reason from a report, a review or a failing test, and the ECOs change the design only as patches in eco/ on a
+copy.
