@@ -89,7 +89,8 @@ In general, with round ``n`` closed on the pins in cycle ``c(n)``, its swap happ
 ``S(n) - 1``, where ``S(n) = max(c(n) + 3, S(n-1) + 256)``, and a measurement on the pins in cycle ``t`` belongs to the
 round ``n`` for which ``S(n-1) <= t + 2 < S(n)``. For example, with closes in cycles 0 and 255, the second round swaps at
 edge 259, so measurements up to cycle 256 join it, those in the cycles after its close (here cycle 256) set ``overrun``,
-and those from cycle 257 on belong to the round after it.
+and those from cycle 257 on belong to the round after it. A close in cycle ``t`` ends the round that a measurement in
+cycle ``t`` joins; if that round's close is already held, the new close merges into it and sets ``overrun``.
 ``STATUS.busy`` reads 1 while a close is held, while a round issues, and until the round's ``dec_round_done``.
 
 Round slots

@@ -332,10 +332,6 @@ package ermine_ref;
 
     // Readout, one cycle on the pins
 
-    function bit measurement_risky(longint now);
-      return held != null && now >= held_boundary - 1 && now <= held_boundary + 1;
-    endfunction
-
     function bit collecting_now();
       return enabled && primed && collecting;
     endfunction
@@ -365,6 +361,7 @@ package ermine_ref;
     function void readout(longint now, logic [7:0] valid, logic [63:0] llr, logic [39:0] index, bit close);
       round_record round;
       longint swap_cycle;
+      bit merged;
       if (!(enabled && primed)) return;
       if (!collecting) begin
         if (close) begin
@@ -383,6 +380,14 @@ package ermine_ref;
         end
       end
 
+      // A close up to the held round's last cycle merges into it, like the
+      // measurements beside it, so it is taken before the swap.
+      merged = 0;
+      if (close && held != null) begin
+        note_overrun(now, 1);
+        merged = 1;
+      end
+
       // A held round swaps once the previous issue has ended
       if (held != null && now == held_boundary) begin
         swap_round(held, now + SWAP_CYCLE);
@@ -390,22 +395,18 @@ package ermine_ref;
         held_boundary = NEVER;
       end
 
-      if (close) begin
-        if (held != null) begin
-          note_overrun(now, 1);
+      if (close && !merged) begin
+        swap_cycle = now + SWAP_CYCLE;
+        round = open_round(now);
+        pending.push_back(round);
+        history.push_back(round);
+        if (history.size() > 12) void'(history.pop_front());
+        if (last_swap + ROUND_CYCLES > swap_cycle) begin
+          round.contended = 1;
+          held = round;
+          held_boundary = last_swap + ROUND_CYCLES - SWAP_CYCLE;
         end else begin
-          swap_cycle = now + SWAP_CYCLE;
-          round = open_round(now);
-          pending.push_back(round);
-          history.push_back(round);
-          if (history.size() > 12) void'(history.pop_front());
-          if (last_swap + ROUND_CYCLES > swap_cycle) begin
-            round.contended = 1;
-            held = round;
-            held_boundary = last_swap + ROUND_CYCLES - SWAP_CYCLE;
-          end else begin
-            swap_round(round, swap_cycle);
-          end
+          swap_round(round, swap_cycle);
         end
       end
     endfunction

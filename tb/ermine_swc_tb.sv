@@ -135,6 +135,8 @@ module ermine_swc_tb;
   longint close_every = 0;
   longint close_next = 0;
   bit tentative_close = 1'b0;
+  longint quiet_first = 0;
+  longint quiet_last = -1;
 
   // Decoder read settings
 
@@ -292,7 +294,7 @@ module ermine_swc_tb;
     end
 
     // Random readout, in every lane on a close
-    if (traffic_percent > 0 && !model.measurement_risky(now)) begin
+    if (traffic_percent > 0 && !(now >= quiet_first && now <= quiet_last)) begin
       for (int lane = 0; lane < RO_LANES; lane++) begin
         index_value = random_index(lane);
         if (index_value >= 0 && (close || $urandom_range(99) < traffic_percent)) begin
@@ -1160,6 +1162,73 @@ module ermine_swc_tb;
     wait_idle();
   endtask
 
+  // Readout indices 24 to 29 of every lane carry the measurements around a
+  // held swap, one index a cycle. Random readout leaves them alone, and
+  // entries at the start of lane 0 and the end of lane 1 read them.
+  localparam int EDGE_INDEX = 24;
+  localparam int EDGE_SPAN = 6;
+
+  task automatic plan_edge_watch();
+    int slots[$];
+    for (int lane = 0; lane < RO_LANES; lane++)
+      for (int j = 0; j < EDGE_SPAN; j++) slots.push_back(slot_of(lane, EDGE_INDEX + j));
+    for (int k = 0; k < ENTRIES; k++) plan[0][k][39:32] = 8'(k);
+    plan_slot_watch(0, 0, slots);
+    plan_slot_watch(1, ENTRIES - slots.size(), slots);
+  endtask
+
+  // Round H closes `early` cycles before the previous round's issue ends, so
+  // its swap is held to S = base + 259. With `chain` above 1, more rounds
+  // follow 256 cycles apart and are held by as much. Every readout lane
+  // measures in each cycle from S - 4 to S + 1 of each held swap. With
+  // `quiet`, nothing is measured after H's close up to S - 3, its last cycle,
+  // so overrun must stay clear.
+  task automatic held_swap_case(input int early, input int chain, input int second, input bit quiet);
+    longint base;
+    longint held_close;
+    longint swap;
+    longint at;
+    apb_result_t result;
+    logic [31:0] status;
+
+    // No held round and overrun cleared
+    while (model.held != null) @(negedge clk);
+    read_status(status);
+    apb_write(ADDR_STATUS, 32'h2, result);
+    expect_okay(result, "overrun clear");
+    model.overrun_clear(result.start_cycle - 4);
+
+    // Closes and the measurements around each held swap
+    base = cycle + 40;
+    if (base < model.last_swap + ROUND_CYCLES) base = model.last_swap + ROUND_CYCLES;
+    close_at[base] = 1'b1;
+    held_close = base + ROUND_CYCLES - early;
+    if (second > 0) close_at[held_close + second] = 1'b1;
+    swap = base + 3;
+    for (int h = 0; h < chain; h++) begin
+      close_at[held_close + h * ROUND_CYCLES] = 1'b1;
+      swap += ROUND_CYCLES;
+      for (int j = 0; j < EDGE_SPAN; j++) begin
+        at = swap - 4 + j;
+        if (!(quiet && at > held_close && at <= swap - 3))
+          for (int lane = 0; lane < RO_LANES; lane++)
+            forced.push_back('{at, lane, signed_llr(8 + $urandom_range(55)), EDGE_INDEX + j});
+      end
+    end
+    if (quiet) begin
+      quiet_first = held_close + 1;
+      quiet_last = swap - 3;
+    end
+
+    // Overrun just after the last held swap
+    wait_cycle(swap + 8);
+    if (model.last_swap != swap - 1) fail($sformatf("bench: held swap at %0d, planned at %0d", model.last_swap, swap - 1));
+    read_status(status);
+    if (status[1] !== !quiet)
+      fail($sformatf("STATUS.overrun %b after a swap held by %0d cycles (close at %0d, swap edge after cycle %0d)",
+                     status[1], early, held_close, swap - 1));
+  endtask
+
   // Held closes, a double close, overrun, closes while disabled, enable
   // cleared during a round, and map accesses refused while busy.
   task automatic test_contention();
@@ -1170,8 +1239,10 @@ module ermine_swc_tb;
     int count;
 
     for (int lane = 0; lane < LANES; lane++) plan_random(lane, 85);
-    load_lanes(LANES'('h25));
-    set_scale(2);
+    plan_edge_watch();
+    load_lanes('1);
+    set_scale(3);
+    for (int lane = 0; lane < RO_LANES; lane++) index_allowed[lane] = ~(32'(2 ** EDGE_SPAN - 1) << EDGE_INDEX);
     read_percent = 35;
     traffic_percent = 60;
 
@@ -1203,12 +1274,27 @@ module ermine_swc_tb;
     model.overrun_clear(result.start_cycle - 4);
     read_status(status);
 
-    // Close 255 cycles after the previous: held for one cycle, no overrun
-    base = cycle + 10;
+    // Swaps held by 1 to 5 cycles, alone and three in a row
+    held_swap_case(1, 1, 0, 1'b0);
+    held_swap_case(1, 1, 0, 1'b1);
+    held_swap_case(2, 1, 0, 1'b0);
+    held_swap_case(3, 1, 0, 1'b1);
+    held_swap_case(5, 1, 0, 1'b0);
+    held_swap_case(2, 3, 0, 1'b0);
+
+    // A second close within the held window merges, up to and including the
+    // held round's last cycle. One cycle later it closes a round of its own.
+    held_swap_case(6, 1, 3, 1'b0);
+    held_swap_case(4, 1, 4, 1'b0);
+    held_swap_case(4, 1, 5, 1'b0);
+
+    // The round after the last held swap closes uncontended
+    while (model.held != null) @(negedge clk);
+    base = cycle + 20;
+    if (base < model.last_swap + ROUND_CYCLES) base = model.last_swap + ROUND_CYCLES;
     close_at[base] = 1'b1;
-    close_at[base + 255] = 1'b1;
-    close_at[base + 512] = 1'b1;
-    wait_dones(3, 1'b1);
+    wait_cycle(base + 1);
+    drain_rounds();
     read_status(status);
 
     // Map accesses during rounds are refused and disturb nothing
