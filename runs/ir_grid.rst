@@ -43,4 +43,5 @@ clock skew (sign-off)           27.5 ps               23.6 ps
 power                           173.9 mW              174.3 mW
 =============================== ===================== =====================
 
-The DRC deck ran on 98 of the die's 486 windows, drawn by the tool, in each run.
+The DRC deck ran on 98 of the die's 486 windows, drawn by the tool, in each run. A further run of the drc check alone
+on the same layout with ``--seed 2`` drew another 98 windows and passed too; the remaining windows were not checked.

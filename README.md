@@ -41,7 +41,7 @@ because the macros have only a typical timing view and placeholder power.
 | clock skew and insertion, clk at SS | | 21.7 ps skew, 205.7 to 227.4 ps insertion (`make clock_tree`); 23.6 ps (sign-off) |
 | static IR drop per rail | 3% | 1.93% VDD, 1.38% VSS (estimate) |
 | power in the workload | | 174.3 mW, 139.4 mW of it the macros' placeholder and assumed figures (estimate) |
-| DRC, LVS, routing | clean | clean (DRC on 98 of 486 windows drawn by the tool) |
+| DRC, LVS, routing | clean | clean (DRC on two draws of 98 of the 486 windows, seeds default and 2) |
 | equivalence, crossings, gate-level bench | pass | pass |
 | scan shift through every chain | 12 chains | 12 of 12, 879 or 880 flops each (`make scan_shift`) |
 | no control output unknown after reset | | 7 of 7 (`make reset_sim`) |
