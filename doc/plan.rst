@@ -216,6 +216,8 @@ frozen.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8232a91, the ten-lane build that the base revision signs off with. After it, an RTL change
+The RTL is frozen at commit 8232a91, the ten-lane build that the base revision signs off with. No report of the
+layout or sign-off runs asked for an RTL change before the freeze; the long paths were cut at synthesis, and placement
+met timing with margin. After it, an RTL change
 needs a reason from a report, a review or a failing test, and the ECOs change the design only as patches in eco/ on a
 copy.
