@@ -3,20 +3,21 @@
 set flow_dir [file join [file dirname [info script]] .. flow]
 source [file join $flow_dir settings.tcl]
 
+set notch_x_fixed $notch_x
+set notch_y_fixed $notch_y
 set def_file $::env(CHECK_DEF)
 set chain_file $::env(CHECK_CHAINS)
 
-# Targets
-set target_aspect 1.5
-set target_notch_width 0.333
-set target_notch_height 0.4
+# Targets. The outline is the fixed one of the settings, to within one
+# placement grid step (site width in x, row height in y).
+set grid_x 0.054
+set grid_y 0.27
 set utilization_range {42.0 50.0}
 set keep_out 2.0
 set channel 4.0
 set allowed_orientations {R0 MY MX R180}
 set chain_target 12
 set top_routing_layer M7
-set tolerance 0.02
 
 set passed 0
 set failed 0
@@ -76,12 +77,12 @@ foreach point $points {
     set notch_y $y
   }
 }
-set notch_w [expr {($width - $notch_x) / $width}]
-set notch_h [expr {($height - $notch_y) / $height}]
-verdict outline [expr {[llength $points] == 6 && abs($width / $height - $target_aspect) < $target_aspect * $tolerance
-                       && abs($notch_w - $target_notch_width) < $tolerance && abs($notch_h - $target_notch_height) < $tolerance}] \
-  [format "%d corners, %.2f x %.2f um (%.3f:1), notch %.3f W x %.3f H" \
-     [llength $points] $width $height [expr {$width / $height}] $notch_w $notch_h]
+set outline_ok [expr {[llength $points] == 6 && abs($die_x0) < 1e-6 && abs($die_y0) < 1e-6
+                       && abs($width - $die_width) <= $grid_x && abs($notch_x - $::notch_x_fixed) <= $grid_x
+                       && abs($height - $die_height) <= $grid_y && abs($notch_y - $::notch_y_fixed) <= $grid_y}]
+verdict outline $outline_ok \
+  [format "%d corners, %.3f x %.3f um with the notch corner at (%.3f, %.3f); fixed %.3f x %.3f at (%.3f, %.3f)" \
+     [llength $points] $width $height $notch_x $notch_y $die_width $die_height $::notch_x_fixed $::notch_y_fixed]
 
 # Utilization over the core of the L, with the margin on every side
 set m $core_margin

@@ -1,4 +1,4 @@
-# Floorplan: the L outline sized from the synthesized area
+# Floorplan: the fixed L outline
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -27,24 +27,18 @@ set scan_area [dict get $logic scan]
 set flop_count [dict get $logic flops]
 set logic_area [expr {$cell_area + $scan_area}]
 
-# Bounding box W x H with W = 1.5 H, less a notch of W/3 x 0.4 H. The core
-# is the L shrunk by the margin on every side, so its area is
-# (W - 2m)(H - 2m) - (W/3)(0.4 H), solved here for H.
-set core_target [expr {($logic_area + $macro_area) / $target_utilization}]
-set notch_share [expr {$notch_width_fraction * $notch_height_fraction}]
+# Fixed L outline from the settings, on the site and M3/M5 pitches in x and
+# two rows in y
+set width $die_width
+set height $die_height
 set m $core_margin
-set qa [expr {$aspect_ratio - $aspect_ratio * $notch_share}]
-set qb [expr {-2.0 * $m * (1.0 + $aspect_ratio)}]
-set qc [expr {4.0 * $m * $m - $core_target}]
-set height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
-
-# Snap to two rows in y and to the site, M3 and M5 pitches in x
 set y_step 0.54
 set x_step 0.432
-set height [expr {$y_step * ceil($height / $y_step)}]
-set width [expr {$x_step * ceil($aspect_ratio * $height / $x_step)}]
-set notch_x [expr {$x_step * round((1.0 - $notch_width_fraction) * $width / $x_step)}]
-set notch_y [expr {$y_step * round((1.0 - $notch_height_fraction) * $height / $y_step)}]
+foreach {value step} [list $width $x_step $notch_x $x_step $height $y_step $notch_y $y_step] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    fail "outline value $value is off the $step um grid"
+  }
+}
 
 set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
 set core [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$notch_y - $m}] \

@@ -79,6 +79,16 @@ floorplan_check_bad: $(LAYOUT_DIR)/8_detail_place.odb
 	  grep -E '^(PASS|FAIL|floorplan_check)' $(BAD_CASE_DIR)/check.log; \
 	  if [ $$status -eq 0 ]; then echo "floorplan check passed a damaged design"; exit 1; fi; \
 	  echo "floorplan check rejected the damaged design, as it must"
+	@mkdir -p $(BAD_CASE_DIR)/outline
+	@GOOD_DEF=$(LAYOUT_DIR)/8_detail_place.def GOOD_CHAINS=$(LAYOUT_DIR)/scan_chains.txt BAD_DIR=$(BAD_CASE_DIR)/outline \
+	  openroad -no_init -no_splash -exit tests/cases/outline_bad.tcl > $(BAD_CASE_DIR)/outline/make.log 2>&1 || \
+	  { tail -20 $(BAD_CASE_DIR)/outline/make.log; exit 1; }
+	@CHECK_DEF=$(BAD_CASE_DIR)/outline/bad.def CHECK_CHAINS=$(BAD_CASE_DIR)/outline/scan_chains.txt \
+	  $(CHECK_RUN) > $(BAD_CASE_DIR)/outline/check.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL outline|floorplan_check)' $(BAD_CASE_DIR)/outline/check.log; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL outline' $(BAD_CASE_DIR)/outline/check.log; then \
+	    echo "floorplan check passed an outline off the fixed one"; exit 1; fi; \
+	  echo "floorplan check rejected the grown outline, as it must"
 
 # Layout picture of the detailed placement
 place_picture: $(LAYOUT_DIR)/place.png

@@ -44,11 +44,14 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
-# Floorplan: outline and utilization
-set target_utilization 0.45
-set aspect_ratio 1.5
-set notch_width_fraction [expr {1.0 / 3.0}]
-set notch_height_fraction 0.4
+# Floorplan: outline, fixed at RTL freeze. The bounding box is 1.5:1 and the
+# north-east notch a third of the width by 40% of the height, sized so that the
+# frozen netlist started at 45% utilization. Chip planning relies on these
+# numbers, so a new synthesis changes the utilization, never the outline.
+set die_width 265.248
+set die_height 176.58
+set notch_x 176.688
+set notch_y 105.84
 set core_margin 1.08
 
 # Floorplan: crossbar column. The crossbar's cells are about 45% of the

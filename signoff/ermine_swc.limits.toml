@@ -94,3 +94,9 @@ max = 256
 [[goal]]
 figure = "bench_round_latency_cycles"
 max = 270
+
+# Outline, fixed at RTL freeze: the bounding box of the L (265.25 x 176.58 um,
+# less its 88.56 x 70.74 um north-east notch) that 45% starting utilization gave
+[[goal]]
+figure = "die_area_um2"
+max = 46840
