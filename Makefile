@@ -130,11 +130,13 @@ signoff: gds
 	  $(MAKE) --no-print-directory checks IR_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
 	  exit $$status
 
-# The README's layout picture, drawn by the flow and reduced to 64 colours
+# The README's floorplan picture and the congestion picture of the inner corner, drawn by the
+# flow and reduced to 64 colours, without the date chunks that would change them on every build
 .PHONY: doc_picture
-doc_picture: $(BUILD)/final/$(DESIGN).png
+doc_picture: $(BUILD)/final/$(DESIGN).png $(BUILD)/congestion_corner.png
 	@mkdir -p doc/images
-	convert $< -colors 64 PNG8:doc/images/$(DESIGN).png
+	convert $(BUILD)/final/$(DESIGN).png -colors 64 -define png:exclude-chunks=date,time PNG8:doc/images/$(DESIGN).png
+	convert $(BUILD)/congestion_corner.png -colors 64 -define png:exclude-chunks=date,time PNG8:doc/images/congestion_corner.png
 
 clean:
 	rm -rf $(BUILD)

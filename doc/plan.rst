@@ -152,13 +152,15 @@ macros                         9,831 um2
 utilization on the L           44.7%
 ============================== ======================
 
-- The west column holds readout capture, staging, the compose buffer and the crossbar, about 45% of the standard-cell
-  area. Its width (40.7 um) is derived from that area at a local density of 0.5 rather than fixed, because with ten lanes
-  the upper arm must hold five maps.
+- A west column of the upper arm is kept free of macros for readout capture, staging, the compose buffer and the
+  crossbar, about 45% of the standard-cell area. Its width (40.7 um) is derived from that area at a local density of 0.5,
+  because with ten lanes the upper arm must hold five maps. The placer is not fenced to it: the crossbar's cells spread
+  from the column east into the band between the two map rows, to about 150 um from the west edge, as the README's
+  floorplan picture shows.
 - Maps 0 to 4 stand in a row along the north edge of the upper arm and maps 5 to 9 along the south edge, east of the
   column, with their pins facing west and each map's output register in its pin channel. The north row ends 20 um short of
   the notch's vertical inner edge.
-- The lane datapaths fill the middle band (86 um) between the two map rows.
+- The lane datapaths sit east of the crossbar, between the east end of the map rows and the banks.
 - All ten banks stand under the notch's horizontal inner edge in two rows of five, pins facing west toward the lanes,
   with an 8 um strip of read-data registers between the upper row and the notch.
 - ``apb_slave`` and ``csr`` sit in the south-west near the APB pins.

@@ -11,7 +11,7 @@ LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) RESULTS_DIR=$(
 PLACE_NETLIST := $(LAYOUT_DIR)/8_detail_place.v
 
 .PHONY: floorplan macros pins pdn scan_swap global_place scan_stitch detail_place place cts route final gds
-.PHONY: floorplan_check floorplan_check_bad place_picture
+.PHONY: floorplan_check floorplan_check_bad place_picture congestion_picture
 
 # $(call layout_stage,CHECKPOINT,SCRIPT,INPUT): the checkpoint is redone when the hash of the
 # script, the shared settings, the constraints and the input checkpoint or netlist changes.
@@ -90,13 +90,34 @@ floorplan_check_bad: $(LAYOUT_DIR)/8_detail_place.odb
 	    echo "floorplan check passed an outline off the fixed one"; exit 1; fi; \
 	  echo "floorplan check rejected the grown outline, as it must"
 
-# Layout picture of the detailed placement
+# Floorplan pictures: outline, macros by role, the crossbar, cell density
+# and pins by interface, without routing.
+# $(call floorplan_picture,DEF,NAME) draws DEF into the target, with its data in NAME.txt
+# and its log in logs/NAME.log.
+define floorplan_picture
+	@PICTURE_DEF=$(1) PICTURE_DATA=$(LAYOUT_DIR)/$(2).txt \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/$(2).log 2>&1 || \
+	  { tail -20 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }
+	@$(KLAYOUT_PYTHON) flow/picture.py floorplan --data $(LAYOUT_DIR)/$(2).txt --out $@ \
+	  >> $(LAYOUT_DIR)/logs/$(2).log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/logs/$(2).log
+endef
+PICTURE_SCRIPTS := flow/picture.tcl flow/picture_data.tcl flow/picture.py flow/common.tcl flow/settings.tcl
+
 place_picture: $(LAYOUT_DIR)/place.png
-$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/8_detail_place.odb
-	@PICTURE_DEF=$(LAYOUT_DIR)/8_detail_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/place_picture.log 2>&1 || \
-	  { tail -20 $(LAYOUT_DIR)/logs/place_picture.log; exit 1; }
-	@test -s $@ && echo "picture: $@"
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/8_detail_place.odb $(PICTURE_SCRIPTS)
+	$(call floorplan_picture,$(LAYOUT_DIR)/8_detail_place.def,place_picture)
+
+# Global-route congestion around the inner corner of the notch
+congestion_picture: $(LAYOUT_DIR)/congestion_corner.png
+CONGESTION_LOG := $(LAYOUT_DIR)/logs/congestion_picture.log
+$(LAYOUT_DIR)/congestion_corner.png: $(LAYOUT_DIR)/10_route.odb flow/picture_congestion.tcl $(PICTURE_SCRIPTS)
+	@PICTURE_ODB=$(LAYOUT_DIR)/10_global_route.odb PICTURE_DATA=$(LAYOUT_DIR)/congestion_picture.txt \
+	  $(PNR) flow/picture_congestion.tcl > $(CONGESTION_LOG) 2>&1 || \
+	  { grep -h 'FLOW ERROR' $(CONGESTION_LOG) || tail -20 $(CONGESTION_LOG); exit 1; }
+	@$(KLAYOUT_PYTHON) flow/picture.py congestion --data $(LAYOUT_DIR)/congestion_picture.txt --out $@ \
+	  >> $(CONGESTION_LOG) 2>&1 || { tail -20 $(CONGESTION_LOG); exit 1; }
+	@tail -3 $(CONGESTION_LOG)
 
 # GDS of the final DEF, with the kit's cell layouts. The SRAMs have no
 # layout in the kit and stay empty cells, which sign-off takes as black boxes.
@@ -119,12 +140,9 @@ $(GDS_FILE): $(FINAL_DIR)/gds.sha256
 	  > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/logs/gds.log
 
-# Small picture of the final layout
+# Small picture of the final layout, for the README
 FINAL_PICTURE := $(FINAL_DIR)/$(DESIGN).png
-$(FINAL_PICTURE): $(LAYOUT_DIR)/11_finish.odb
-	@PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_FILE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/final_picture.log 2>&1 || \
-	  { tail -20 $(LAYOUT_DIR)/logs/final_picture.log; exit 1; }
-	@test -s $@ && echo "picture: $@"
+$(FINAL_PICTURE): $(LAYOUT_DIR)/11_finish.odb $(PICTURE_SCRIPTS)
+	$(call floorplan_picture,$(FINAL_DIR)/$(DESIGN).def,final_picture)
 
 gds: $(GDS_FILE) $(FINAL_PICTURE)
