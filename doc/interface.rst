@@ -161,7 +161,7 @@ address            name           access bits
 ``0x8004``         ``SCALE``      RW     ``[2:0]`` scale ``s``; reset 0
 ``0x8008``         ``STATUS``     mixed  ``[0]`` busy (RO), ``[1]`` overrun (W1C), ``[2]`` primed (RO),
                                          ``[31:16]`` round_count (RO); reset 0
-``0x800C``         ``SATURATION`` RO     reserved, reads 0 in revision A
+``0x800C``         ``SATURATION`` RO     reserved, reads 0 in revisions A and B (see Revisions B and C)
 ``0x8010``         ``PARAM``      RO     ``[7:0]`` LANES
 ================== ============== ====== ===================================================================
 
@@ -232,6 +232,40 @@ synchronizer stages of each domain, the core's reset state crossing to the APB s
 - A transfer that starts in the first cycle after ``presetn`` rises is served normally, after extra wait states.
 
 Both together: the block starts as after power-up, with ``enable`` at 0 and ``primed`` at 0.
+
+Revisions B and C
+-----------------
+
+The base design is revision A. Two later revisions change the arithmetic of the edge lanes and add one register. Both
+keep every port, pin and timing relation above, and everything not named here is as in revision A.
+
+Revision B limits each gathered magnitude to 48 (6.0) before it enters boxplus, because readout calibration is not
+approved above that confidence. The merged value becomes
+
+``L = (min(m_a, 48) [+] min(m_b, 48)) [+] (prior_a [+] prior_b)``
+
+The priors are not limited. Magnitudes of 0 to 48 are unchanged, and 49 to 63 are taken as 48.
+
+Revision C contains revision B and changes the quantizer. The weight is rounded to the nearest integer, with halves
+rounded up, and saturates at 255:
+
+``w = min(255, floor((L * 2^s + 4) / 8))``
+
+For example, with ``s`` = 0, ``L`` = 3 gives 0, ``L`` = 4 gives 1 and ``L`` = 12 gives 2. Halves occur only at
+scales 0 to 2, where no weight comes near 255, so rounding alone never reaches 256. A weight saturates at ``s`` = 6
+when ``L`` is 32 or more, and at ``s`` = 7 when ``L`` is 16 or more.
+
+A valid entry whose rounded weight is above 255 (so that 255 is written) sets the saturation flag of its lane. Flag
+``l`` is bit ``l`` of ``SATURATION`` (``0x800C``), which becomes a read and write-one-to-clear register in revision C:
+
+- A flag is set in the cycle in which its entry's weight is formed, which is before that weight is written to the bank
+  and so before the round's ``dec_round_done``. An entry with ``valid`` = 0 never sets a flag.
+- Writing 1 to bit ``l`` clears flag ``l``. Bits written with 0, and bits ``31:LANES``, have no effect. Writes are
+  accepted at any time, during rounds too, and answer OKAY.
+- Where an entry saturates in the same cycle as the write that clears its flag, the flag stays set, so no saturation is
+  lost.
+- ``rst_n`` clears every flag. ``presetn`` alone leaves the flags as they are.
+- Bits ``31:LANES`` read 0. A read returns the flags as they stand when the core serves the request.
 
 Scan
 ----
