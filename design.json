@@ -45,7 +45,8 @@
       "+test=contention",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_reset"
+      "+test=both_reset",
+      "+test=arithmetic"
     ]
   },
   "spec": "doc/interface.rst",

@@ -229,7 +229,14 @@ synchronizer stages of each domain, the core's reset state crossing to the APB s
 - The APB slave and the holding register are reset. ``prdata``, ``pready`` and ``pslverr`` are 0.
 - The core keeps composing, and its registers keep their values. A request that has already reached the core is
   carried out there. The handshake recovers because a new request waits for the previous acknowledge to fall.
-- A transfer that starts in the first cycle after ``presetn`` rises is served normally, after extra wait states.
+- The slave ignores the bus until its reset synchronizer has released it. Take cycle 0 as the ``pclk`` cycle that
+  ends with the first rising edge at which ``presetn`` is high. The bus of cycles 0 and 1 is ignored, and a transfer
+  with ``psel`` high in cycle 2 is taken up there in whichever phase it is, with the address, direction and write
+  data of cycle 2. A master that held ``psel`` and ``penable`` high through the reset is therefore answered, and a
+  transfer set up in cycle 0 or 1 is served like one set up in cycle 2.
+- A transfer taken up in cycle 2 that the slave refuses by itself (an address error, or a high-half write, since the
+  holding register is empty) has ``pready`` and ``pslverr`` high in cycle 4. Any other transfer is served after the
+  handshake, later than that.
 
 Both together: the block starts as after power-up, with ``enable`` at 0 and ``primed`` at 0.
 

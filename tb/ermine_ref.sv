@@ -23,6 +23,12 @@ package ermine_ref;
   localparam int READ_LATENCY = 3;
   localparam int RESET_CYCLES = 3;
 
+  // APB side in pclk cycles, where cycle 0 ends with the first rising edge that
+  // sees presetn high. The slave takes up the bus from cycle 2 on, and answers a
+  // transfer that it refuses by itself two cycles after taking it up.
+  localparam int APB_RELEASE_CYCLE = 2;
+  localparam int APB_LOCAL_ANSWER = 2;
+
   // Register addresses
   localparam logic [15:0] ADDR_CTRL = 16'h8000;
   localparam logic [15:0] ADDR_SCALE = 16'h8004;
@@ -69,6 +75,12 @@ package ermine_ref;
     value = int'($signed(llr));
     if (value < 0) value = -value;
     return (value > 63) ? 63 : value;
+  endfunction
+
+  // Answer cycle of such a transfer set up in cycle `setup` after presetn, or
+  // held through it when `setup` is below 0
+  function automatic int refused_answer_cycle(int setup);
+    return ((setup > APB_RELEASE_CYCLE) ? setup : APB_RELEASE_CYCLE) + APB_LOCAL_ANSWER;
   endfunction
 
   function automatic int slot_of(int lane, int index);

@@ -137,6 +137,7 @@ module ermine_swc_tb;
   bit tentative_close = 1'b0;
   longint quiet_first = 0;
   longint quiet_last = -1;
+  bit idle_noise = 1'b0;
 
   // Decoder read settings
 
@@ -310,6 +311,16 @@ module ermine_swc_tb;
         llr[8*forced[i].lane +: 8] = forced[i].llr;
         index[5*forced[i].lane +: 5] = forced[i].index[4:0];
         forced.delete(i);
+      end
+    end
+
+    // Lanes without a measurement carry random llr and index, which must be ignored
+    if (idle_noise) begin
+      for (int lane = 0; lane < RO_LANES; lane++) begin
+        if (!valid[lane]) begin
+          llr[8*lane +: 8] = 8'($urandom);
+          index[5*lane +: 5] = 5'($urandom);
+        end
       end
     end
 
@@ -987,6 +998,7 @@ module ermine_swc_tb;
       plan[5][k][31:24] = 8'($urandom_range(12));
     end
     load_lanes('1);
+    idle_noise = 1'b1;
 
     // Index 31 is never written in any lane, and lane 6 writes only 0 to 15
     for (int lane = 0; lane < RO_LANES; lane++) index_allowed[lane] = 32'h7FFF_FFFF;
@@ -1066,6 +1078,7 @@ module ermine_swc_tb;
     plan_slot_watch(0, 8, watched);
     plan_slot_watch(2, 100, watched);
     load_lanes(LANES'('h05));
+    idle_noise = 1'b1;
     set_scale(3);
     read_percent = 30;
 
@@ -1241,6 +1254,7 @@ module ermine_swc_tb;
     for (int lane = 0; lane < LANES; lane++) plan_random(lane, 85);
     plan_edge_watch();
     load_lanes('1);
+    idle_noise = 1'b1;
     set_scale(3);
     for (int lane = 0; lane < RO_LANES; lane++) index_allowed[lane] = ~(32'(2 ** EDGE_SPAN - 1) << EDGE_INDEX);
     read_percent = 35;
@@ -1483,11 +1497,101 @@ module ermine_swc_tb;
     wait_idle();
   endtask
 
+  // presetn at its minimum length with a transfer on the bus. With `setup`
+  // below 0 the transfer is set up during the reset and psel and penable stay
+  // high through it. Otherwise it is set up in that pclk cycle after the
+  // release, and with `cut` another transfer, which the reset cut short, holds
+  // psel and penable high until then. Returns the cycle with pready high.
+  task automatic presetn_with_bus(input int setup, input bit cut, input bit write, input logic [15:0] address,
+                                  input logic [31:0] data, output apb_result_t result, output int answer);
+    realtime fall;
+    result.error = 1'b0;
+    result.aborted = 1'b0;
+    result.data = '0;
+    result.waits = 0;
+    answer = -1;
+    if (pclk_period != 10.0) fail("bench: presetn_with_bus needs a 10 ns pclk");
+
+    // presetn falls 1 ns after a rising edge, with the bus idle
+    @(posedge pclk);
+    #1.0;
+    fall = $realtime;
+    apb_reset_fall();
+    if (setup < 0 || cut) begin
+      @(negedge pclk);
+      psel <= 1'b1;
+      penable <= 1'b0;
+      pwrite <= cut ? 1'b1 : write;
+      paddr <= cut ? ADDR_SCALE : address;
+      pwdata <= cut ? 32'd7 : data;
+      @(negedge pclk);
+      penable <= 1'b1;
+    end
+
+    // Released 60 ns later, 1 ns into cycle 0
+    #(fall + 60.0 - $realtime);
+    apb_reset_rise();
+    result.start_cycle = cycle;
+    for (int k = 0; k < 40 && answer < 0; k++) begin
+      @(negedge pclk);
+      if (pready === 1'b1) begin
+        answer = k;
+        result.error = pslverr;
+        result.data = prdata;
+      end else if (pslverr !== 1'b0 || prdata !== 32'h0) begin
+        fail($sformatf("APB outputs in cycle %0d after presetn: pslverr %b prdata %h", k, pslverr, prdata));
+      end else if (k == setup) begin
+        psel <= 1'b1;
+        penable <= 1'b0;
+        pwrite <= write;
+        paddr <= address;
+        pwdata <= data;
+      end else if (k == setup + 1) begin
+        penable <= 1'b1;
+      end
+    end
+    if (answer < 0) fail($sformatf("transfer to %h across presetn never answered", address));
+    else if ((write || result.error) && result.data !== 32'h0)
+      fail($sformatf("prdata %h on a write or error", result.data));
+    @(negedge pclk);
+    psel <= 1'b0;
+    penable <= 1'b0;
+    result.end_cycle = cycle;
+    apb_free_at = $realtime;
+    apb_transfers++;
+  endtask
+
+  // A transfer across presetn that the slave refuses by itself, answered in the stated cycle
+  task automatic presetn_refused(input int setup, input bit cut, input bit write, input logic [15:0] address,
+                                 input string what);
+    apb_result_t result;
+    int answer;
+    presetn_with_bus(setup, cut, write, address, 32'($urandom), result, answer);
+    if (!result.error) fail($sformatf("%s across presetn (setup in cycle %0d): no PSLVERR", what, setup));
+    if (answer != refused_answer_cycle(setup))
+      fail($sformatf("%s across presetn (setup in cycle %0d): pready in cycle %0d, expected %0d", what, setup, answer,
+                     refused_answer_cycle(setup)));
+  endtask
+
+  // One served across presetn, answered after the refused ones would be
+  task automatic presetn_served(input int setup, input bit cut, input bit write, input logic [15:0] address,
+                                input logic [31:0] data, output logic [31:0] read_data, input string what);
+    apb_result_t result;
+    int answer;
+    presetn_with_bus(setup, cut, write, address, data, result, answer);
+    if (result.error) fail($sformatf("%s across presetn (setup in cycle %0d): PSLVERR", what, setup));
+    if (answer >= 0 && answer <= refused_answer_cycle(setup))
+      fail($sformatf("%s across presetn (setup in cycle %0d): pready in cycle %0d, before the handshake", what, setup,
+                     answer));
+    read_data = result.data;
+  endtask
+
   // APB reset: alone in mid-traffic while the core keeps composing, in each
   // pclk cycle of a transfer, between the halves, and an access straight after.
   task automatic test_apb_reset();
     logic [31:0] status;
     logic [31:0] scale_seen;
+    logic [31:0] read_data;
     logic [63:0] value;
     apb_result_t result;
     int lane;
@@ -1555,6 +1659,46 @@ module ermine_swc_tb;
       check_entry(0, 90 + k);
     end
 
+    // Held through presetn: refused ones answer in cycle 4, the rest are served
+    presetn_refused(-1, 1'b0, 1'b0, 16'h8014, "unmapped read");
+    presetn_refused(-1, 1'b0, 1'b1, 16'h8006, "misaligned write");
+    value = random_entry(100, 2);
+    apb_write(map_address(4, 13, 1'b0), value[31:0], result);
+    expect_okay(result, "low half");
+    presetn_refused(-1, 1'b0, 1'b1, map_address(4, 13, 1'b1), "high half after its low half");
+    check_entry(4, 13);
+    presetn_served(-1, 1'b0, 1'b0, ADDR_PARAM, 32'h0, read_data, "PARAM read");
+    if (read_data !== 32'(LANES)) fail($sformatf("PARAM read held through presetn: %h", read_data));
+    model.scale_write_start(6);
+    presetn_served(-1, 1'b0, 1'b1, ADDR_SCALE, 32'd6, read_data, "SCALE write");
+    model.scale_write_end(1'b1);
+    reg_expect(ADDR_SCALE, 32'd6, "SCALE written across presetn");
+    value = random_entry(100, 2);
+    presetn_served(-1, 1'b0, 1'b1, map_address(4, 14, 1'b0), value[31:0], read_data, "low half");
+    model.map_write_low(4, 14, value[31:0]);
+    model.map_access_accepted();
+    apb_write(map_address(4, 14, 1'b1), value[63:32], result);
+    expect_okay(result, "high half after a low half across presetn");
+    void'(model.map_write_high(4, 14, value[63:32]));
+    check_entry(4, 14);
+
+    // Cut short by presetn (a SCALE write of 7, never taken), then a new one
+    // set up in cycle 0, 1 or 2
+    for (int setup = 0; setup < 3; setup++) begin
+      presetn_refused(setup, 1'b1, 1'b0, 16'h8020, "unmapped read after a cut transfer");
+      presetn_served(setup, 1'b1, 1'b0, ADDR_PARAM, 32'h0, read_data, "PARAM read after a cut transfer");
+      if (read_data !== 32'(LANES)) fail($sformatf("PARAM read after a cut transfer: %h", read_data));
+    end
+    reg_expect(ADDR_SCALE, 32'd6, "SCALE after transfers cut by presetn");
+
+    // Set up in each of cycles 0 to 3 after presetn with the bus idle before
+    for (int setup = 0; setup < 4; setup++) begin
+      presetn_refused(setup, 1'b0, 1'b1, 16'h8018, "unmapped write");
+      presetn_refused(setup, 1'b0, 1'b1, map_address(0, 3, 1'b1), "high half");
+      presetn_served(setup, 1'b0, 1'b0, ADDR_SCALE, 32'h0, read_data, "SCALE read");
+      if (read_data !== 32'd6) fail($sformatf("SCALE read after presetn: %h", read_data));
+    end
+
     // Rounds again
     start_traffic(40);
     wait_dones(2, 1'b1);
@@ -1607,6 +1751,220 @@ module ermine_swc_tb;
     wait_idle();
   endtask
 
+  // Arithmetic run. Slot s below 64 carries magnitude s in a sweep round, and
+  // slot TRIGGER_SLOT + l feeds the trigger entries of lane l.
+  localparam int SWEEP_SLOTS = 64;
+  localparam int TRIGGER_SLOT = 64;
+  localparam int TRIGGER_READERS = 100;
+
+  // Entry k is written to the bank at the edge that ends cycle 11 + k after
+  // its round's close
+  localparam int FIRST_WRITE = 11;
+
+  int trigger_magnitude[LANES];
+  int merged_top = 0;
+
+  function automatic logic [7:0] llr_of(int magnitude_value);
+    logic [7:0] clipped[7] = '{8'd63, 8'hC1, 8'd64, 8'd100, 8'd127, 8'h80, 8'h81};
+    if (magnitude_value == 63) return clipped[$urandom_range(6)];
+    return signed_llr(magnitude_value);
+  endfunction
+
+  // Lane 0, entries 0 to 63: entry k merges to L = k wherever the arithmetic
+  // reaches it, from a random pair of sweep slots under priors of 255
+  function automatic void plan_merged_sweep();
+    int pick[SWEEP_SLOTS];
+    int seen[SWEEP_SLOTS];
+    int merged;
+    for (int value = 0; value < SWEEP_SLOTS; value++) seen[value] = 0;
+    for (int a = 0; a < SWEEP_SLOTS; a++) begin
+      for (int b = 0; b < SWEEP_SLOTS; b++) begin
+        merged = merge(a, b, 255, 255);
+        if (merged < SWEEP_SLOTS) begin
+          seen[merged]++;
+          if ($urandom_range(seen[merged] - 1) == 0) pick[merged] = SWEEP_SLOTS * a + b;
+        end
+      end
+    end
+    merged_top = -1;
+    for (int value = 0; value < SWEEP_SLOTS; value++) begin
+      if (seen[value] > 0) begin
+        if (merged_top != value - 1) fail($sformatf("bench: merged value %0d reached, %0d not", value, value - 1));
+        merged_top = value;
+        plan[0][value] = make_entry(pick[value] / SWEEP_SLOTS, pick[value] % SWEEP_SLOTS, 255, 255, value, 1'b1,
+                                    23'($urandom));
+      end
+    end
+  endfunction
+
+  function automatic void plan_arithmetic();
+    int corners[5] = '{0, 47, 48, 49, 63};
+    int priors[3][2] = '{'{255, 255}, '{40, 255}, '{10, 20}};
+    int k;
+    int source;
+
+    // Random entries over the sweep slots, each writing its own byte
+    for (int lane = 0; lane < LANES; lane++) begin
+      plan_random(lane, lane < 3 ? 90 : 80);
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        plan[lane][entry][7:0] = plan[lane][entry][7:0] % SWEEP_SLOTS;
+        plan[lane][entry][15:8] = plan[lane][entry][15:8] % SWEEP_SLOTS;
+        if (lane != 1) plan[lane][entry][39:32] = 8'(entry);
+        if (lane >= 3) begin
+          plan[lane][entry][23:16] = 8'($urandom_range(15));
+          plan[lane][entry][31:24] = 8'($urandom_range(15));
+        end
+      end
+    end
+
+    // Lane 0: the merged values, then the corner magnitudes in both slots
+    plan_merged_sweep();
+    k = SWEEP_SLOTS;
+    foreach (priors[p]) begin
+      foreach (corners[a]) begin
+        foreach (corners[b]) begin
+          plan[0][k] = make_entry(corners[a], corners[b], priors[p][0], priors[p][1], k, 1'b1, 23'($urandom));
+          k++;
+        end
+      end
+    end
+
+    // Trigger entries, and invalid entries that read every trigger slot. The
+    // last lane has nothing but trigger entries.
+    for (int lane = 3; lane < LANES - 1; lane++) begin
+      plan[lane][0] = make_entry(TRIGGER_SLOT + lane, TRIGGER_SLOT + lane, 255, 255, 0, 1'b1, 23'($urandom));
+      for (int other = 0; other < LANES; other++) begin
+        source = TRIGGER_SLOT + other;
+        plan[lane][TRIGGER_READERS + other] = make_entry(source, source, 255, 255, TRIGGER_READERS + other, 1'b0,
+                                                         23'($urandom));
+      end
+    end
+    for (k = 0; k < ENTRIES; k++)
+      plan[LANES - 1][k] = make_entry(TRIGGER_SLOT + LANES - 1, TRIGGER_SLOT + LANES - 1, 255, 255, k, 1'b1,
+                                      23'($urandom));
+  endfunction
+
+  // SATURATION reads 0 in revisions A and B, whatever is written to it
+  task automatic read_saturation(output logic [31:0] flags);
+    apb_result_t result;
+    apb_read(ADDR_SATURATION, result);
+    expect_okay(result, "SATURATION read");
+    flags = result.data;
+    if (!result.error && !result.aborted && result.data !== 32'h0)
+      fail($sformatf("SATURATION %h, expected 0", result.data));
+  endtask
+
+  task automatic write_saturation(input logic [31:0] value);
+    apb_result_t result;
+    apb_write(ADDR_SATURATION, value, result);
+    expect_okay(result, "SATURATION write");
+  endtask
+
+  function automatic void clear_triggers();
+    for (int lane = 0; lane < LANES; lane++) trigger_magnitude[lane] = -1;
+  endfunction
+
+  // One round at `scale`: the sweep slots carry their magnitudes if `sweep`,
+  // and slot TRIGGER_SLOT + l carries trigger_magnitude[l] where that is set.
+  // SATURATION is read while the round is composed. With `clear_mask`, each
+  // read follows a write of `clear_mask` and one idle pclk cycle, from the
+  // moment that entry 0 has been written.
+  task automatic arithmetic_round(input int scale, input bit sweep, input logic [31:0] clear_mask);
+    longint start;
+    logic [31:0] flags;
+    int target;
+    longint limit;
+    set_scale(scale);
+    start = cycle + 4;
+    if (sweep) begin
+      for (int j = 0; j < RO_SLOTS; j++) begin
+        forced.push_back('{start + j, 0, llr_of(j), j});
+        forced.push_back('{start + j, 1, llr_of(RO_SLOTS + j), j});
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (trigger_magnitude[lane] >= 0) forced.push_back('{start + lane, 2, llr_of(trigger_magnitude[lane]), lane});
+    close_at[start + RO_SLOTS] = 1'b1;
+
+    target = dones_seen + 1;
+    limit = cycle + 1000;
+    if (clear_mask != 0) wait_cycle(start + RO_SLOTS + FIRST_WRITE + 2);
+    while (dones_seen < target && cycle < limit) begin
+      if (clear_mask != 0) begin
+        write_saturation(clear_mask);
+        @(negedge pclk);
+      end
+      read_saturation(flags);
+    end
+    if (dones_seen < target) fail("arithmetic round never done");
+    drain_rounds();
+  endtask
+
+  // Merged values and corner magnitudes at every scale, then rounds whose
+  // trigger slots saturate chosen lanes, with SATURATION read, written,
+  // and both resets alone between rounds
+  task automatic test_arithmetic();
+    logic [31:0] flags;
+
+    plan_arithmetic();
+    load_lanes('1);
+    idle_noise = 1'b1;
+    read_percent = 10;
+    clear_triggers();
+    start_collection();
+
+    // Every scale
+    for (int scale = 0; scale < 8; scale++) arithmetic_round(scale, 1'b1, '0);
+    $display("merged values 0 to %0d at every scale", merged_top);
+    write_saturation('1);
+    read_saturation(flags);
+
+    // L of 16 in lane 3 and 15 in lane 4 at scale 7
+    trigger_magnitude[3] = 22;
+    trigger_magnitude[4] = 21;
+    arithmetic_round(7, 1'b0, '0);
+    write_saturation('0);
+    read_saturation(flags);
+    write_saturation(~32'((1 << LANES) - 1));
+    read_saturation(flags);
+    write_saturation(32'h10);
+    read_saturation(flags);
+    write_saturation(32'h8);
+    read_saturation(flags);
+
+    // L of 31 in lane 6 and 32 in lane 7 at scale 6, then each reset alone
+    clear_triggers();
+    trigger_magnitude[6] = 37;
+    trigger_magnitude[7] = 38;
+    arithmetic_round(6, 1'b0, '0);
+    pulse_reset(1'b0, 1'b1);
+    read_saturation(flags);
+    pulse_reset(1'b1, 1'b0);
+    repeat (10) @(negedge pclk);
+    read_saturation(flags);
+    start_collection();
+
+    // Lane 5 at L = 42 in entry 0 and the last lane in every entry, with both
+    // flags cleared again and again during the round
+    clear_triggers();
+    trigger_magnitude[5] = 48;
+    trigger_magnitude[LANES - 1] = 48;
+    arithmetic_round(7, 1'b0, 32'h20 | 32'(1) << (LANES - 1));
+    write_saturation(32'h20 | 32'(1) << (LANES - 1));
+    read_saturation(flags);
+
+    // Every trigger lane at the largest magnitude, then all cleared at once
+    for (int lane = 3; lane < LANES; lane++) trigger_magnitude[lane] = 63;
+    arithmetic_round(7, 1'b0, '0);
+    arithmetic_round(6, 1'b0, '0);
+    write_saturation('1);
+    read_saturation(flags);
+
+    traffic_percent = 0;
+    set_enable(1'b0);
+    wait_idle();
+  endtask
+
   // Run control
 
   real watchdog_us = 2000.0;
@@ -1628,6 +1986,7 @@ module ermine_swc_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "both_reset": test_both_reset();
+      "arithmetic": test_arithmetic();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);
