@@ -71,6 +71,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/flow.mk
 -include checks/checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 # Equivalence of the RTL with NETLIST, by default the synthesis netlist
 NETLIST ?= $(SYNTH_NETLIST)
@@ -95,7 +96,7 @@ equiv: $(EQUIV_DIR)/equivalent
 
 # What CI runs on every landing. Each step runs even when an earlier one fails, and the
 # closing line counts them.
-CI_STEPS := ci_function place floorplan_check_bad ci_equiv ci_early
+CI_STEPS := ci_function ci_eco_function place floorplan_check_bad ci_equiv ci_early
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test $(CI_STEPS)
@@ -114,6 +115,14 @@ test:
 ci_function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
 
+# Lock, design and bench of revisions B and C, on their patched copies
+ci_eco_function: $(foreach rev,$(ECO_REVS),$(rev)_src)
+	@status=0; \
+	for rev in $(ECO_REVS); do \
+	  signoff run signoff/$(DESIGN)_$$rev.toml --only lock,design,bench --out build/signoff/ci_$$rev -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
+
 # The placed netlist, proved equal to the RTL
 ci_equiv: place
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST)
@@ -122,13 +131,34 @@ ci_equiv: place
 ci_early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def --out build/signoff/ci_early -j $(THREADS)
 
-# Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
-SIGNOFF_OUT := build/signoff/$(DESIGN)-base
+# Full sign-off of revisions A, B and C: every stage to GDS, both ECOs, the sign-off command on
+# each with --record, then the project's own checks on each. Every step runs even when an earlier
+# one fails.
 .PHONY: signoff
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS); status=$$?; \
-	  $(MAKE) --no-print-directory checks IR_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
-	  exit $$status
+signoff: gds eco
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/$(DESIGN)-base -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks IR_REPORT=build/signoff/$(DESIGN)-base/report.json || status=1; \
+	for rev in $(ECO_REVS); do \
+	  signoff run signoff/$(DESIGN)_$$rev.toml --record --out build/signoff/$(DESIGN)-$$rev -j $(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory $${rev}_checks || status=1; \
+	done; \
+	exit $$status
+
+# Worst paths of a sign-off run (by default the base's): setup by datapath group at SS, hold at
+# FF in both modes, each corner and mode in a session of its own
+WORST_PATHS_RUN ?= build/signoff/$(DESIGN)-base
+.PHONY: worst_paths
+worst_paths:
+	@for run in "SS func" "FF func" "FF shift"; do \
+	  set -- $$run; \
+	  WORST_PATHS_RUN=$(WORST_PATHS_RUN) WORST_PATHS_CORNER=$$1 WORST_PATHS_MODE=$$2 \
+	    WORST_PATHS_OUT=$(WORST_PATHS_RUN)/worst_paths_$$1_$$2.txt \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/worst_paths.tcl \
+	    > $(WORST_PATHS_RUN)/worst_paths_$$1_$$2.log 2>&1 || \
+	    { grep -h 'FLOW ERROR' $(WORST_PATHS_RUN)/worst_paths_$$1_$$2.log || tail -5 $(WORST_PATHS_RUN)/worst_paths_$$1_$$2.log; exit 1; }; \
+	  grep -h '^==' $(WORST_PATHS_RUN)/worst_paths_$$1_$$2.txt; \
+	done
 
 # The README's floorplan picture and the congestion picture of the inner corner, drawn by the
 # flow and reduced to 64 colours, without the date chunks that would change them on every build

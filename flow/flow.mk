@@ -27,6 +27,8 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 	  { grep -h 'FLOW ERROR' $(LAYOUT_DIR)/logs/$(1).log || tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 endef
 
+# An ECO revision brings its own final database, so NO_STAGES leaves these rules out
+ifeq ($(NO_STAGES),)
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,2_macros,macros,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pins,pins,$(LAYOUT_DIR)/2_macros.odb))
@@ -38,6 +40,7 @@ $(eval $(call layout_stage,8_detail_place,detail_place,$(LAYOUT_DIR)/7_scan_stit
 $(eval $(call layout_stage,9_cts,cts,$(LAYOUT_DIR)/8_detail_place.odb))
 $(eval $(call layout_stage,10_route,route,$(LAYOUT_DIR)/9_cts.odb))
 $(eval $(call layout_stage,11_finish,finish,$(LAYOUT_DIR)/10_route.odb))
+endif
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 	@cat $(LAYOUT_DIR)/reports/floorplan.rpt
