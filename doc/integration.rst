@@ -5,27 +5,102 @@ Ermine-SWC is one flat hard block, ``ermine_swc``, built with ten edge lanes. It
 bounding box less the 88.56 x 70.74 um north-east corner, which the decoder occupies. The origin is the south-west
 corner of the bounding box. Figures here come from the layout flow's reports of the ten-lane build.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into one folder and lists each with its checksum in
+``manifest.txt``.
+
+======================== =====================================================================
+file                     contents
+======================== =====================================================================
+``ermine_swc.gds``       layout
+``ermine_swc.lef``       abstract: pins, the L outline and the obstructions of every layer
+``ermine_swc.v``         routed netlist
+``ermine_swc.spef``      extracted parasitics
+``ermine_swc_SS.lib``    timing model at SS, and likewise at TT and FF
+``ermine_swc_func.sdc``  constraints of the functional mode, and likewise of scan shift
+======================== =====================================================================
+
 Outline and supplies
 --------------------
 
-- Signals use M1 to M7. The block's supply pins are its M9 straps (VDD and VSS); M8 and M9 inside the outline belong to
+- The abstract gives the L as a polygon on the OVERLAP layer, which is how LEF describes a rectilinear block. Its
+  ``SIZE`` is the bounding box, as LEF requires. Beside the outline, every layer that the block uses is obstructed over
+  the L less the pin channels, so a tool that ignores OVERLAP still sees the notch as free.
+- The kit's technology LEF has the OVERLAP layer only as a comment. The abstract therefore declares the layer itself,
+  in a ``LAYER OVERLAP`` statement ahead of the macro. A tool that takes layers from the technology LEF alone, as
+  OpenROAD does, warns that OVERLAP is undefined (ODB-0176) and drops the outline polygon but keeps the obstructions.
+  To have the polygon read, we load a copy of the technology LEF in which the kit's three commented OVERLAP lines are
+  enabled, and the abstract's checks and routing trial do the same.
+- Signals use M1 to M7. The block's supply pins are its M9 straps (VDD and VSS). M8 and M9 inside the outline belong to
   the block's grid.
-- The notch has no cells, no grid and no wires. The block's pins on the notch edges stand 0.1 um inside the outline,
-  because the router treats everything outside the L as an obstruction, so the decoder's wires must reach 0.1 um into
-  the block.
+- The notch has no cells, no grid and no wires.
 - Static IR drop inside the block is held to 3% per rail. A chip-level grid above it adds its own drop, which must be
   budgeted at the chip.
+
+Pins on the notch edges
+-----------------------
+
+The pins on the notch's two inner edges stop 0.1 um inside the L. The block's router treats everything beyond the
+outline as an obstruction, so a pin that touched the edge would have broken its spacing rules there. The abstract draws
+each pin as its metal stands in the layout and leaves a channel open from the pin to the edge (the pin's width plus the
+wide-metal spacing on either side). The decoder's wires therefore run 0.1 um into the block's outline to meet them. In
+the routing trial of the hand-off, which routes every sixteenth notch pin across the notch, each wire overlapped its
+pin's metal by 0.06 um, with no DRC violation.
+
+We also tried an abstract in which these pins were drawn out to the edge. It routed just as cleanly, but every wire
+stopped on the drawn-out part, 0.07 um short of the metal, so the merged layout would have been open. Pins that reach
+the edge need that metal in the layout itself. The routing trial therefore checks that each wire lands on the metal
+that the layout has.
 
 Clocks and resets
 -----------------
 
 ``clk`` (0.888 ns) and ``pclk`` (10 ns) are asynchronous and enter on the south edge. Both resets are asynchronous,
-active low, and must be held for at least 60 ns with both clocks running (doc/interface.rst, Resets). In scan shift
+active low, and must be held for at least 60 ns with both clocks running (interface specification, Resets). In scan shift
 both clocks must run at 10 ns in phase.
 
 Every functional port other than the clocks and resets is registered next to its pin. The budgets that the block meets
 are those of the specification: readout inputs 480 ps, decoder address and read enable 320 ps, read data and round-done
 350 ps with a 4 fF load, APB 4 ns each way against ``pclk``, and 4 ns on every port in shift.
+
+Timing constraints
+------------------
+
+Each mode has one SDC view, ``ermine_swc_func.sdc`` and ``ermine_swc_shift.sdc``. The flow writes it from the mode's
+own constraints when it builds the hand-off, with every file that the mode sources folded in, and its first line says
+so. Clocks, uncertainty, case analysis, drivers, loads, derates and exceptions are exactly those of the mode.
+
+Port budgets count from the mean clock arrival at the block's registers, not from the clock port, so that they follow
+the block's own tree at every corner. Sign-off finds that mean with a helper of its own, which chip integration does
+not have. The view names instead a reference pin for each clock, the clock pin of the register nearest the mean arrival
+at SS, TT and FF together, and a comment gives the mean arrivals. For example, in the functional view ``clk`` counts
+from ``gen_lane[9].u_edge_lane.u_priors.sum[8]$_DFF_P_/CLK`` (mean arrival 217.3 ps at SS, 159.2 ps at TT and
+127.2 ps at FF). The view ends with ``set_propagated_clock [all_clocks]``, because it times the routed block.
+
+A view needs only the hand-off folder and the kit's Liberty of one corner, the cells in all three Vts and the two SRAM
+views. In OpenSTA, from any folder:
+
+.. code-block:: tcl
+
+   foreach lib $corner_liberty_files {
+     read_liberty $lib
+   }
+   read_verilog ermine_swc.v
+   link_design ermine_swc
+   read_sdc ermine_swc_func.sdc
+   read_spef ermine_swc.spef
+
+``make handoff`` loads each view so, at SS, TT and FF, and compares the worst setup and hold slack at every port with
+the slack that the mode's own constraints give on the routed layout, read as sign-off reads them. It fails when a view
+does not load cleanly or any port differs by more than 1 ps. The largest difference on the current layout is 0.87 ps
+(shift mode at SS), because one reference pin serves all three corners where sign-off takes the nearest register at
+each corner alone.
+
+The drivers (``BUFx4_ASAP7_75t_R``) and loads in the views are those assumed for the block on its own. At the chip
+level the real drivers and loads replace them, and the Liberty views, which are written without the drivers, carry the
+block's timing arcs.
 
 Pin order
 ---------
@@ -58,7 +133,7 @@ The pins are placed by interface. Positions are the pin centres in um.
        ``pslverr``, ``pwdata[31..0]``, ``prdata[31..0]`` (x = 3.18 to 31.93), ``scan_en``, ``scan_in[11..0]``,
        ``scan_out[11..0]`` (32.32 to 41.63), then ``rst_n`` (132.11) and ``clk`` (133.12) in the middle.
 
-The exact positions of every pin are in the LEF abstract, which the layout flow writes with the other views.
+The exact positions of every pin are in the LEF abstract.
 
 Scan
 ----

@@ -28,22 +28,30 @@ $(GDS_VIEW): $(GDS_FILE)
 $(LAYOUT_VIEWS): $(HANDOFF_DIR)/%: $(LAYOUT_DIR)/11_finish.odb
 	$(call handoff_run,cp $(FINAL_DIR)/$* $@)
 
-# Mode constraints as committed, with the files that they source beside them
+# One SDC a mode, with the files that the mode sources folded in. Port budgets count from
+# the mean clock arrival, which a sign-off helper finds on the routed block. The view names
+# the register that the helper picks with every corner loaded, so it needs no helper.
 MODES := func shift
+SDC_CORNERS := SS TT FF
+SDC_HELPER := $(SIGNOFF_HELPER_DIR)/sdc.tcl
 SDC_VIEWS := $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
-SOURCED_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(notdir $(wildcard constraints/*.tcl)))
+SDC_LIBERTY := $(foreach corner,$(SDC_CORNERS),$(foreach vt,RVT LVT SLVT,$(foreach group,$(CELL_GROUPS), \
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_2*.lib*)))) $(MACRO_LIBS)
+SDC_LAYOUT := $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef
 
-$(SDC_VIEWS): $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc
-	$(call handoff_run,cp $< $@)
+$(HANDOFF_WORK)/sdc_%.sha256: $(LAYOUT_DIR)/11_finish.odb FORCE
+	$(call stamp,$(SDC_LAYOUT) constraints/$*.sdc $(wildcard constraints/*.tcl) $(SDC_HELPER) \
+	  flow/handoff_sdc.tcl $(FLOW_COMMON) $(SDC_LIBERTY),$(SDC_CORNERS))
 
-$(SOURCED_VIEWS): $(HANDOFF_DIR)/%.tcl: constraints/%.tcl
-	$(call handoff_run,cp $< $@)
+$(SDC_VIEWS): $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/sdc_%.sha256
+	$(call handoff_run,$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_CORNERS="$(SDC_CORNERS)" HANDOFF_HELPER=$(SDC_HELPER) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_sdc.tcl)
 
 # Abstract
 ABSTRACT_VIEW := $(HANDOFF_DIR)/$(DESIGN).lef
 
 $(HANDOFF_WORK)/abstract.sha256: $(LAYOUT_DIR)/11_finish.odb FORCE
-	$(call stamp,$(FINAL_DIR)/$(DESIGN).odb flow/handoff_lef.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+	$(call stamp,$(FINAL_DIR)/$(DESIGN).odb $(firstword $(LEF_FILES)) flow/handoff_lef.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
 
 $(ABSTRACT_VIEW): $(HANDOFF_WORK)/abstract.sha256
 	$(call handoff_run,$(HANDOFF_ENV) $(PNR) flow/handoff_lef.tcl)
@@ -69,7 +77,7 @@ $(TIMING_VIEWS): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/timing.sha256 |
 	$(call handoff_run,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(VIEW_SDC) $(PNR) flow/handoff.tcl)
 
 # Manifest: each view, its sha256 and the command that wrote it
-HANDOFF_VIEWS := $(GDS_VIEW) $(LAYOUT_VIEWS) $(ABSTRACT_VIEW) $(TIMING_VIEWS) $(SDC_VIEWS) $(SOURCED_VIEWS)
+HANDOFF_VIEWS := $(GDS_VIEW) $(LAYOUT_VIEWS) $(ABSTRACT_VIEW) $(TIMING_VIEWS) $(SDC_VIEWS)
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
@@ -83,7 +91,8 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
 
 # Read-back of the abstract and the timing views in openroad
 HANDOFF_CHECK := $(HANDOFF_WORK)/check.rpt
-HANDOFF_CHECK_INPUTS := $(ABSTRACT_VIEW) $(TIMING_VIEWS) $(FINAL_DIR)/$(DESIGN).def flow/handoff_check.tcl flow/settings.tcl
+HANDOFF_CHECK_INPUTS := $(ABSTRACT_VIEW) $(HANDOFF_WORK)/technology.lef $(TIMING_VIEWS) $(FINAL_DIR)/$(DESIGN).def \
+  flow/handoff_check.tcl flow/settings.tcl
 
 $(HANDOFF_WORK)/check.sha256: $(ABSTRACT_VIEW) $(TIMING_VIEWS) FORCE
 	$(call stamp,$(HANDOFF_CHECK_INPUTS),LANES=$(LANES) $(HANDOFF_CORNERS))
@@ -102,7 +111,8 @@ $(HANDOFF_CHECK): $(HANDOFF_WORK)/check.sha256
 HANDOFF_ROUTE := $(HANDOFF_WORK)/route.rpt
 
 $(HANDOFF_WORK)/route.sha256: $(ABSTRACT_VIEW) FORCE
-	$(call stamp,$(ABSTRACT_VIEW) flow/handoff_route.tcl flow/settings.tcl,THREADS=$(THREADS))
+	$(call stamp,$(ABSTRACT_VIEW) $(HANDOFF_WORK)/technology.lef $(HANDOFF_WORK)/notch_pins.txt flow/handoff_route.tcl \
+	  flow/settings.tcl,THREADS=$(THREADS))
 
 $(HANDOFF_ROUTE): $(HANDOFF_WORK)/route.sha256
 	@rm -f $@
@@ -113,5 +123,90 @@ $(HANDOFF_ROUTE): $(HANDOFF_WORK)/route.sha256
 	  else cp $(HANDOFF_WORK)/route.log $@; fi; \
 	  exit $$status
 
-handoff: $(HANDOFF_MANIFEST) $(HANDOFF_CHECK) $(HANDOFF_ROUTE)
-	@grep -hE '^(PASS|FAIL|clock to|handoff_check)' $(HANDOFF_CHECK) $(HANDOFF_ROUTE)
+# Port slacks of each mode and corner twice: under the mode's own constraints on the routed
+# layout, as sign-off reads them, and under the SDC view in a bare timer session that sees only
+# the hand-off folder and the kit's Liberty. Every port must agree within 1 ps.
+SLACK_DIR := $(HANDOFF_WORK)/slack
+MODE_SLACKS := $(foreach mode,$(MODES),$(foreach corner,$(SDC_CORNERS),$(SLACK_DIR)/mode_$(mode)_$(corner).txt))
+VIEW_SLACKS := $(patsubst $(SLACK_DIR)/mode_%,$(SLACK_DIR)/view_%,$(MODE_SLACKS))
+SLACK_SCRIPTS := flow/handoff_slack.tcl flow/settings.tcl
+stem_mode = $(word 1,$(subst _, ,$(1)))
+stem_corner = $(word 2,$(subst _, ,$(1)))
+
+# $(call slack_run,SOURCE,STEM,FOLDER,COMMAND): one table, or the session's FAIL lines
+define slack_run
+	@mkdir -p $(SLACK_DIR)/session
+	@rm -f $@
+	@echo "slack: $@"
+	@cd $(3) && HANDOFF_SLACK_SOURCE=$(1) HANDOFF_MODE=$(call stem_mode,$(2)) HANDOFF_CORNER=$(call stem_corner,$(2)) \
+	  HANDOFF_TABLE=$(abspath $@) $(4) > $(abspath $(SLACK_DIR))/$(1)_$(2).log 2>&1 || \
+	  { grep -h '^FAIL' $(SLACK_DIR)/$(1)_$(2).log || tail -20 $(SLACK_DIR)/$(1)_$(2).log; exit 1; }
+endef
+
+$(SLACK_DIR)/mode.sha256: $(LAYOUT_DIR)/11_finish.odb FORCE
+	$(call stamp,$(SDC_LAYOUT) $(addsuffix .sdc,$(addprefix constraints/,$(MODES))) $(wildcard constraints/*.tcl) \
+	  $(SDC_HELPER) $(SLACK_SCRIPTS) $(SDC_LIBERTY),$(SDC_CORNERS))
+
+$(SLACK_DIR)/view.sha256: $(SDC_VIEWS) $(LAYOUT_VIEWS) FORCE
+	$(call stamp,$(SDC_VIEWS) $(LAYOUT_VIEWS) $(SLACK_SCRIPTS) $(SDC_LIBERTY),$(SDC_CORNERS))
+
+# The layout session runs in the repository, where the mode's constraints are, and the view
+# session in an empty folder
+$(SLACK_DIR)/mode_%.txt: $(SLACK_DIR)/mode.sha256
+	$(call slack_run,mode,$*,$(CURDIR),RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_slack.tcl)
+
+$(SLACK_DIR)/view_%.txt: $(SLACK_DIR)/view.sha256
+	$(call slack_run,view,$*,$(SLACK_DIR)/session,HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	  sta -no_init -no_splash -exit $(abspath flow/handoff_slack.tcl))
+
+HANDOFF_SDC_CHECK := $(HANDOFF_WORK)/sdc_check.rpt
+
+$(HANDOFF_SDC_CHECK): $(MODE_SLACKS) $(VIEW_SLACKS) flow/handoff_sdc_compare.tcl
+	@rm -f $@
+	@HANDOFF_SLACK_DIR=$(SLACK_DIR) HANDOFF_MODES="$(MODES)" HANDOFF_CORNERS="$(SDC_CORNERS)" \
+	  tclsh flow/handoff_sdc_compare.tcl > $@.new; status=$$?; \
+	  if [ $$status -ne 0 ]; then grep -E '^(FAIL|handoff_sdc)' $@.new; rm -f $@.new; else mv $@.new $@; fi; \
+	  exit $$status
+
+# Files of earlier hand-offs that are no view now are taken out of the folder
+handoff: $(HANDOFF_MANIFEST) $(HANDOFF_CHECK) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE)
+	@for file in $(HANDOFF_DIR)/*; do \
+	  case " $(notdir $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST) $(HANDOFF_WORK)) " in \
+	    *" $$(basename $$file) "*) ;; \
+	    *) echo "handoff: $$file is no view, removed"; rm -f $$file ;; \
+	  esac; \
+	done
+	@grep -hE '^(PASS|FAIL|NOTE|clock to|handoff_check|handoff_sdc)' $(HANDOFF_CHECK) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE)
+
+# The comparison must reject each broken copy of the functional view in tests/cases: at SS,
+# against the layout's own table, it either reports a port group outside 1 ps or a view that
+# does not load.
+SDC_BAD_CASES := $(wildcard tests/cases/handoff_sdc_*.sed)
+SDC_BAD_DIR := $(HANDOFF_WORK)/sdc_bad
+
+.PHONY: handoff_sdc_bad
+handoff_sdc_bad: $(SLACK_DIR)/mode_func_SS.txt $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(LAYOUT_VIEWS)
+	@test -n "$(SDC_BAD_CASES)" || { echo "FAIL no bad SDC views in tests/cases"; exit 1; }
+	@rejected=0; \
+	for case in $(SDC_BAD_CASES); do \
+	  name=$$(basename $$case .sed); folder=$(abspath $(SDC_BAD_DIR))/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder/views $$folder/slack/session; \
+	  ln -s $(abspath $(HANDOFF_DIR))/$(DESIGN).v $(abspath $(HANDOFF_DIR))/$(DESIGN).spef $$folder/views/; \
+	  sed -f $$case $(HANDOFF_DIR)/$(DESIGN)_func.sdc > $$folder/views/$(DESIGN)_func.sdc; \
+	  if cmp -s $$folder/views/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc; then \
+	    echo "$$name: the case changes nothing in the view"; continue; fi; \
+	  ln -s $(abspath $(SLACK_DIR))/mode_func_SS.txt $$folder/slack/; \
+	  ( cd $$folder/slack/session && HANDOFF_SLACK_SOURCE=view HANDOFF_MODE=func HANDOFF_CORNER=SS \
+	    HANDOFF_DIR=$$folder/views HANDOFF_TABLE=$$folder/slack/view_func_SS.txt \
+	    sta -no_init -no_splash -exit $(abspath flow/handoff_slack.tcl) > ../view_func_SS.log 2>&1 ); \
+	  grep -h '^FAIL' $$folder/slack/view_func_SS.log; \
+	  HANDOFF_SLACK_DIR=$$folder/slack HANDOFF_MODES=func HANDOFF_CORNERS=SS \
+	    tclsh flow/handoff_sdc_compare.tcl > $$folder/compare.rpt; status=$$?; \
+	  grep -E '^(FAIL|PASS)' $$folder/compare.rpt; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL' $$folder/compare.rpt; then \
+	    echo "$$name: rejected, as it must be"; rejected=$$((rejected + 1)); \
+	  else echo "$$name: not rejected"; fi; \
+	done; \
+	echo "handoff_sdc_bad: $$rejected of $(words $(SDC_BAD_CASES)) bad views rejected"; \
+	test $$rejected -eq $(words $(SDC_BAD_CASES))

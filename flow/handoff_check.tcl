@@ -54,8 +54,8 @@ if {$def_units == 0 || [llength $outline] != 12 || [llength $inner_corners] != 1
 lassign [lindex $inner_corners 0] notch_x notch_y
 set notch [list $notch_x $notch_y $width $height]
 
-# Abstract
-read_lef $tech_lef
+# Abstract, over the copy of the technology LEF that has an OVERLAP layer
+read_lef $work_dir/technology.lef
 read_lef $handoff_dir/$design.lef
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
@@ -77,6 +77,7 @@ set misplaced {}
 set signal_pins {}
 set power_pins {}
 set pin_access {}
+set notch_at_edge 0
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
   if {[$mterm getSigType] in {POWER GROUND}} {
@@ -97,9 +98,15 @@ foreach mterm [$master getMTerms] {
       } elseif {abs($x1 - $notch_x) <= $reach && $y0 >= $notch_y} {
         set side notch
         set access [list $x0 $y0 $notch_x $y1]
+        if {$x1 == $notch_x} {
+          incr notch_at_edge
+        }
       } elseif {abs($y1 - $notch_y) <= $reach && $x0 >= $notch_x} {
         set side notch
         set access [list $x0 $y0 $x1 $notch_y]
+        if {$y1 == $notch_y} {
+          incr notch_at_edge
+        }
       } else {
         set side interior
         set access {}
@@ -123,6 +130,9 @@ set south_pins [expr {2 + 2 + 3 + 16 + 32 + 32 + 2 + 1 + 12 + 12}]
 result [expr {[llength $misplaced] == 0}] "every pin on the side of its interface[expr {[llength $misplaced] ? ": [lrange $misplaced 0 9]" : ""}]"
 result [expr {[dict get $sides notch] == $decoder_pins && [dict get $sides west] == $readout_pins && [dict get $sides south] == $south_pins}] \
   "signal pins [llength $signal_pins]: [dict get $sides notch] decoder on the notch (expected $decoder_pins), [dict get $sides west] readout west ($readout_pins), [dict get $sides south] south ($south_pins)"
+if {$notch_at_edge < [dict get $sides notch]} {
+  puts "NOTE [expr {[dict get $sides notch] - $notch_at_edge}] of [dict get $sides notch] notch pins stop short of the edge of the L, as their metal does in the layout"
+}
 result [expr {"clk" in $signal_pins && "pclk" in $signal_pins}] "clock pins clk and pclk in the abstract"
 result [expr {[lsort $power_pins] eq {VDD VSS}}] "supply pins: [lsort $power_pins]"
 
@@ -174,6 +184,12 @@ dict for {layer rects} $obstructions {
     lappend uncovered $layer
   }
 }
+set outline_layers [lmap layer [dict keys $obstructions] {
+  if {[[[ord::get_db_tech] findLayer $layer] getType] ne "OVERLAP"} continue
+  set layer
+}]
+result [expr {[llength $outline_layers] == 1 && [lindex $outline_layers 0] ni $uncovered}] \
+  "outline on the OVERLAP layer[expr {[llength $outline_layers] ? " [lindex $outline_layers 0]" : ""}], covering exactly the L"
 result [expr {[llength $uncovered] == 0}] "layers without pins blocked over exactly the L[expr {[llength $uncovered] ? ", except [join $uncovered]" : ""}]"
 
 # Timing views, one corner each

@@ -88,13 +88,15 @@ proc box_rect {box} {
 # of the L that it faces, and along that edge by the spacing that the
 # rules ask of a wide obstruction, so that a wire of pin width can reach
 # it. Pins on the notch edges stand back from them, and that gap is opened
-# too.
+# too. The abstract keeps every pin shape as the layout has it, because a
+# wire that met a pin drawn further out would stop short of its metal.
 set edges [list \
   [list west x 0 0 $height] [list south y 0 0 $width] \
   [list notch_vertical x $notch_x $notch_y $height] [list notch_horizontal y $notch_y $notch_x $width]]
 set edge_reach [to_dbu 1.0]
 set cuts {}
 set pin_boxes {}
+set notch_pins {}
 foreach bterm [$block getBTerms] {
   set net_name [[$bterm getNet] getName]
   foreach bpin [$bterm getBPins] {
@@ -125,6 +127,9 @@ foreach bterm [$block getBTerms] {
         fail "pin [$bterm getName] at [lmap v $rect {to_microns $v}] is not on an edge of the L"
       }
       lassign [lindex $nearest 0] edge_name axis position
+      if {[string match notch_* $edge_name]} {
+        lappend notch_pins [list [$bterm getName] $layer_name $rect]
+      }
       set margin [$layer findV55Spacing $width [expr {max($x1 - $x0, $y1 - $y0)}]]
       if {$axis eq "x"} {
         set cut [list [expr {min($x0, $position)}] [expr {$y0 - $margin}] [expr {max($x1, $position)}] [expr {$y1 + $margin}]]
@@ -313,6 +318,43 @@ if {[llength $conflicts] > 0} {
   fail "[llength $conflicts] shape(s) of the block lie in the notch"
 }
 
+# The notch pins' metal, on which the routing trial checks that its
+# wires land
+set pin_list [open $work_dir/notch_pins.txt w]
+foreach entry $notch_pins {
+  lassign $entry pin_name layer_name rect
+  puts $pin_list "$pin_name $layer_name [join [lmap value $rect {format %.3f [to_microns $value]}]]"
+}
+close $pin_list
+
+# Outline. LEF gives a rectilinear block its shape as a polygon on the
+# OVERLAP layer, which the kit's technology LEF has only as a comment. The
+# abstract then declares the layer itself, and the checks read a copy of
+# the technology LEF with the layer added.
+set lef_head [lrange $lef_lines 0 [expr {$obs_start - 1}]]
+set overlap_layer ""
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "OVERLAP"} {
+    set overlap_layer [$layer getName]
+  }
+}
+set technology_file [open $tech_lef]
+set technology [read $technology_file]
+close $technology_file
+if {$overlap_layer eq ""} {
+  set overlap_layer OVERLAP
+  set declaration [list "LAYER $overlap_layer" "  TYPE OVERLAP ;" "END $overlap_layer" ""]
+  set macro_start [lsearch -regexp $lef_head {^MACRO\s}]
+  set lef_head [linsert $lef_head $macro_start {*}$declaration]
+  set first_layer [lindex [regexp -indices -line -inline {^LAYER\s} $technology] 0 0]
+  set technology "[string range $technology 0 $first_layer-1][join $declaration "\n"]\n[string range $technology $first_layer end]"
+  puts "Abstract: the technology LEF has no OVERLAP layer, so the abstract declares $overlap_layer"
+}
+set technology_file [open $work_dir/technology.lef w]
+puts -nonewline $technology_file $technology
+close $technology_file
+set outline_points [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
+
 # Obstructions. Every occupied layer is blocked over the L less the pin
 # openings. A routing layer that holds nothing but pins (M9, whose supply
 # straps are the block's power pins) or nothing at all gets no
@@ -337,8 +379,10 @@ foreach layer_name $occupied_layers {
 }
 
 set lef_out [open $handoff_dir/$design.lef.new w]
-puts $lef_out [join [lrange $lef_lines 0 [expr {$obs_start - 1}]] "\n"]
+puts $lef_out [join $lef_head "\n"]
 puts $lef_out "  OBS"
+puts $lef_out "    LAYER $overlap_layer ;"
+puts $lef_out "      POLYGON [join [lmap value $outline_points {format %.3f [to_microns $value]}]] ;"
 dict for {layer_name rects} $obstructions {
   puts $lef_out "    LAYER $layer_name ;"
   foreach rect $rects {
@@ -351,7 +395,7 @@ file rename -force $handoff_dir/$design.lef.new $handoff_dir/$design.lef
 
 set opening_count [tcl::mathop::+ 0 {*}[lmap {layer entries} $cuts {llength $entries}]]
 set blocked_count [tcl::mathop::+ 0 {*}[lmap {layer pieces} $opening_blocks {dict size $pieces}]]
-puts "Abstract: $handoff_dir/$design.lef, [dict size $obstructions] obstructed layers, $opening_count pin openings, $blocked_count pieces of other nets in them"
+puts "Abstract: $handoff_dir/$design.lef, L outline on $overlap_layer, [dict size $obstructions] obstructed layers, $opening_count pin openings, $blocked_count pieces of other nets in them"
 dict for {layer_name rects} $obstructions {
   puts "  $layer_name: [llength $rects] rectangles"
 }

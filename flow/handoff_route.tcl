@@ -6,7 +6,7 @@ set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
 set sample_step 16
 
-read_lef $tech_lef
+read_lef $work_dir/technology.lef
 read_lef [lindex $cell_lefs 0]
 read_lef $handoff_dir/$design.lef
 set master [[ord::get_db] findMaster $design]
@@ -144,6 +144,66 @@ foreach net [[ord::get_db_block] getNets] {
     incr unrouted
   }
 }
-set passed [expr {$violations == 0 && $unrouted == 0}]
-puts "[expr {$passed ? "PASS" : "FAIL"}] $north_count pins of the horizontal notch edge and $east_count of the vertical one routed across the notch, $unrouted unrouted, $violations DRC violations"
+# Each wire must land on its pin's metal as the layout has it. An abstract
+# pin drawn further out than that metal lets the router stop short of it,
+# and the merged layout is then open.
+set layout_pins {}
+set pin_file [open $work_dir/notch_pins.txt]
+while {[gets $pin_file line] >= 0} {
+  lassign $line name layer x0 y0 x1 y1
+  dict set layout_pins $name [list $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+}
+close $pin_file
+
+proc shape_boxes {shape} {
+  if {![$shape isVia]} {
+    return [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+  }
+  set via [$shape getTechVia]
+  set outline [$via getBBox]
+  set dx [expr {[$shape xMin] - [$outline xMin]}]
+  set dy [expr {[$shape yMin] - [$outline yMin]}]
+  return [lmap box [$via getBoxes] {
+    list [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+      [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
+  }]
+}
+
+set block_inst [[ord::get_db_block] findInst u_block]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set short_of_metal {}
+foreach sample $samples {
+  set name [lindex $sample 2]
+  if {![dict exists $layout_pins $name]} {
+    lappend short_of_metal $name
+    continue
+  }
+  lassign [dict get $layout_pins $name] pin_layer pin_rect
+  lassign $pin_rect px0 py0 px1 py1
+  set wire [[[$block_inst findITerm $name] getNet] getWire]
+  set on_metal 0
+  if {$wire ne "NULL"} {
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        foreach box [shape_boxes [$path_shape cget -shape]] {
+          lassign $box layer x0 y0 x1 y1
+          if {$layer eq $pin_layer && $x0 < $px1 && $px0 < $x1 && $y0 < $py1 && $py0 < $y1} {
+            set on_metal 1
+          }
+        }
+      }
+    }
+  }
+  if {!$on_metal} {
+    lappend short_of_metal $name
+  }
+}
+set landed [expr {[llength $samples] - [llength $short_of_metal]}]
+puts "[expr {$landed == [llength $samples] ? "PASS" : "FAIL"}] $landed of [llength $samples] wires land on the layout's own pin metal[expr {[llength $short_of_metal] ? ", not [lrange $short_of_metal 0 9]" : ""}]"
+
+set passed [expr {$violations == 0 && $unrouted == 0 && $landed == [llength $samples]}]
+puts "[expr {$violations == 0 && $unrouted == 0 ? "PASS" : "FAIL"}] $north_count pins of the horizontal notch edge and $east_count of the vertical one routed across the notch, $unrouted unrouted, $violations DRC violations"
 exit [expr {!$passed}]

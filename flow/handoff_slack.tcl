@@ -1,0 +1,98 @@
+# Worst setup and hold slack at each port of one mode and corner, under the mode's own constraints or its hand-off view
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set source $::env(HANDOFF_SLACK_SOURCE)
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set table_file $::env(HANDOFF_TABLE)
+
+proc stop {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+foreach lib [concat [lmap lib $slow_libs {string map [list _SS_ _${corner}_] $lib}] $macro_libs] {
+  if {![file exists $lib]} {
+    stop "no $corner Liberty $lib"
+  }
+  read_liberty $lib
+}
+
+if {$source eq "view"} {
+  # The hand-off folder alone: netlist, this mode's view and the extraction.
+  # A view that raises an error or a warning does not load.
+  set handoff_dir [file normalize $::env(HANDOFF_DIR)]
+  set view_file $handoff_dir/${design}_$mode.sdc
+  if {![file exists $view_file]} {
+    stop "no view $view_file"
+  }
+  set input [open $view_file]
+  set outside [regexp -all -inline -line {^\s*(?:source|include|read_\w+)\s.*$} [read $input]]
+  close $input
+  if {[llength $outside] > 0} {
+    stop "view $view_file reads other files: [lindex $outside 0]"
+  }
+  read_verilog $handoff_dir/$design.v
+  link_design $design
+  sta::redirect_string_begin
+  set status [catch {read_sdc $view_file} message]
+  set log [sta::redirect_string_end]
+  if {$status} {
+    stop "view $view_file does not load: $message"
+  }
+  puts -nonewline $log
+  set warnings [regexp -all -inline -line {^.*(?:[Ww]arning|[Ee]rror).*$} $log]
+  if {[llength $warnings] > 0} {
+    stop "view $view_file does not load cleanly: [lindex $warnings 0]"
+  }
+  read_spef $handoff_dir/$design.spef
+} elseif {$source eq "mode"} {
+  # The routed layout as sign-off reads it: the mode's constraints with the
+  # clock arrival helper, and the extraction before and after them, because
+  # the helper's arrival query keeps the nets' reduced models from before
+  # the loads
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $results_dir/final/$design.def
+  read_spef $results_dir/final/$design.spef
+  set clock_tree_built 1
+  source constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $results_dir/final/$design.spef
+} else {
+  stop "HANDOFF_SLACK_SOURCE is $source, not view or mode"
+}
+
+# Slacks are read from the timer's graph, which these reports bring up to date
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+
+set table [open $table_file.new w]
+puts $table "# $mode at $corner under the [expr {$source eq "view" ? "hand-off view" : "mode's own constraints"}]: port, setup slack, hold slack (ps)"
+set count 0
+set held {}
+set clocks {}
+foreach port [get_ports *] {
+  if {[get_property $port direction] ni {input output}} {
+    continue
+  }
+  set pin [sta::get_port_pin $port]
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    lappend held [get_full_name $port]
+    continue
+  }
+  if {[sta::is_clock_src $pin]} {
+    lappend clocks [get_full_name $port]
+    continue
+  }
+  puts $table [format "%-20s %s %s" [get_full_name $port] [get_property $pin slack_max] [get_property $pin slack_min]]
+  incr count
+}
+puts $table "# held by case analysis: [lsort $held]"
+puts $table "# clock sources: [lsort $clocks]"
+close $table
+file rename -force $table_file.new $table_file
+puts "Slack table: $table_file, $count ports"
