@@ -131,18 +131,24 @@ ci_equiv: place
 ci_early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def --out build/signoff/ci_early -j $(THREADS)
 
-# Full sign-off of revisions A, B and C: every stage to GDS, both ECOs, the sign-off command on
-# each with --record, then the project's own checks on each. Every step runs even when an earlier
-# one fails.
+# Full sign-off of revisions A, B and C: every stage to GDS, both ECOs, then the sign-off command
+# on the three revisions side by side (SIGNOFF_JOBS threads each) with --record, then the project's
+# own checks on each. Every step runs even when an earlier one fails.
+SIGNOFF_JOBS ?= 5
+REVISIONS := base $(ECO_REVS)
 .PHONY: signoff
 signoff: gds eco
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/$(DESIGN)-base -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks IR_REPORT=build/signoff/$(DESIGN)-base/report.json || status=1; \
-	for rev in $(ECO_REVS); do \
-	  signoff run signoff/$(DESIGN)_$$rev.toml --record --out build/signoff/$(DESIGN)-$$rev -j $(THREADS) || status=1; \
-	  $(MAKE) --no-print-directory $${rev}_checks || status=1; \
+	@status=0; pids=""; mkdir -p build/signoff; \
+	for rev in $(REVISIONS); do \
+	  config=signoff/$(DESIGN).toml; [ $$rev = base ] || config=signoff/$(DESIGN)_$$rev.toml; \
+	  signoff run $$config --record --out build/signoff/$(DESIGN)-$$rev -j $(SIGNOFF_JOBS) \
+	    > build/signoff/$(DESIGN)-$$rev.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for rev in $(REVISIONS); do echo "== sign-off of $$rev"; tail -1 build/signoff/$(DESIGN)-$$rev.log; done; \
+	$(MAKE) --no-print-directory checks IR_REPORT=build/signoff/$(DESIGN)-base/report.json || status=1; \
+	for rev in $(ECO_REVS); do $(MAKE) --no-print-directory $${rev}_checks || status=1; done; \
 	exit $$status
 
 # Worst paths of a sign-off run (by default the base's): setup by datapath group at SS, hold at

@@ -15,7 +15,7 @@ eco2_LAYOUT := $(call eco_dir,eco2)
 ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard models/*.sv tb/*.sv)) design.json
 ECO_RTL = $(addprefix $(call eco_dir,$(1))/src/,$(RTL_FILES))
 
-.PHONY: eco $(ECO_REVS) $(foreach rev,$(ECO_REVS),$(rev)_src $(rev)_synth $(rev)_equiv $(rev)_checks $(rev)_gds)
+.PHONY: eco $(ECO_REVS) $(foreach rev,$(ECO_REVS),$(rev)_src $(rev)_synth $(rev)_equiv $(rev)_checks $(rev)_gds $(rev)_handoff)
 eco: $(ECO_REVS)
 
 # $(call eco_revision,REV): rules of one revision
@@ -69,6 +69,10 @@ $(1)_gds: $$($(1)_DIR)/11_finish.odb
 	@$$(MAKE) --no-print-directory gds BUILD=$$($(1)_DIR) NO_STAGES=1
 
 $(1): $(1)_src $(1)_synth $$($(1)_DIR)/11_finish.odb $(1)_gds
+
+# Hand-off views of the revision, in its own folder
+$(1)_handoff: $(1)
+	@$$(MAKE) --no-print-directory handoff BUILD=$$($(1)_DIR) NO_STAGES=1
 
 # Equivalence of the revision's final netlist with its patched RTL
 $(1)_equiv: $(1)_synth $$($(1)_DIR)/11_finish.odb
