@@ -107,38 +107,45 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # Register block: SATURATION is register 3 of the window at 0x8000, where
-# address bit 15 is set. In the decode cycle (state 1) a write there clears
-# the flags whose data bits are 1, and a read puts the flags into the
-# answer, whose D net holds 0 for that register until now.
-set decode_low [eco_net eco2_csr_decode_low]
-set decode_high [eco_net eco2_csr_decode_high]
-set register_window [eco_net eco2_csr_register_window]
-set selected_n [eco_net eco2_csr_selected_n]
-set clear_n [eco_net eco2_csr_clear_n]
-set write [eco_net eco2_csr_write]
-set read_n [eco_net eco2_csr_read_n]
-eco_cell NOR3x1_ASAP7_75t_R eco2_csr_decode_low [list A [eco_register_output "u_csr.state\[0\]"] \
-  B [eco_register_output "u_csr.address\[3\]"] C [eco_register_output "u_csr.address\[2\]"] Y $decode_low]
-eco_cell AND2x2_ASAP7_75t_R eco2_csr_decode_high [list A [eco_register_output "u_csr.state\[1\]"] \
-  B [eco_register_output "u_csr.address\[4\]"] Y $decode_high]
-eco_cell INVx1_ASAP7_75t_R eco2_csr_register_window [list A [eco_register_output "u_csr.address\[15\]"] \
-  Y $register_window]
-eco_cell NAND3x1_ASAP7_75t_R eco2_csr_selected_n [list A $decode_low B $decode_high C $register_window Y $selected_n]
-eco_cell OR2x2_ASAP7_75t_R eco2_csr_clear_n [list A $selected_n B [eco_register_output u_csr.write] Y $clear_n]
-eco_cell INVx1_ASAP7_75t_R eco2_csr_write [list A [eco_register_output u_csr.write] Y $write]
-eco_cell OR2x2_ASAP7_75t_R eco2_csr_read_n [list A $selected_n B $write Y $read_n]
+# address bit 15 is set. A write in the decode cycle (state 1) clears the
+# flags whose data bits are 1. A read puts the flags into the answer, whose D
+# net holds 0 for that register until now. The answer register loads in the
+# decode cycle and at the end of a map wait (state 2, wait count 3), so the
+# read term follows both, as the RTL's does.
+proc csr_net {name} {
+  return [eco_net eco2_csr_$name]
+}
+proc csr_output {register} {
+  return [eco_register_output "u_csr.$register"]
+}
+foreach name {state1 decode address_low address_selected wait_end_low wait_end answer_state write clear_n read_n} {
+  set $name [csr_net $name]
+}
+eco_cell INVx1_ASAP7_75t_R eco2_csr_state1 [list A [csr_output "state\[1\]"] Y $state1]
+eco_cell NOR2x1_ASAP7_75t_R eco2_csr_decode [list A [csr_output "state\[0\]"] B $state1 Y $decode]
+eco_cell NOR3x1_ASAP7_75t_R eco2_csr_address_low [list A [csr_output "address\[3\]"] B [csr_output "address\[2\]"] \
+  C [csr_output "address\[15\]"] Y $address_low]
+eco_cell AND2x2_ASAP7_75t_R eco2_csr_address_selected [list A $address_low B [csr_output "address\[4\]"] Y $address_selected]
+eco_cell NOR3x1_ASAP7_75t_R eco2_csr_wait_end_low [list A [csr_output "state\[1\]"] B [csr_output "wait_count\[1\]"] \
+  C [csr_output "wait_count\[0\]"] Y $wait_end_low]
+eco_cell AND2x2_ASAP7_75t_R eco2_csr_wait_end [list A $wait_end_low B [csr_output "state\[0\]"] Y $wait_end]
+eco_cell OR2x2_ASAP7_75t_R eco2_csr_answer_state [list A $decode B $wait_end Y $answer_state]
+eco_cell INVx1_ASAP7_75t_R eco2_csr_write [list A [csr_output write] Y $write]
+eco_cell NAND3x2_ASAP7_75t_L eco2_csr_clear_n [list A $decode B $address_selected C $write Y $clear_n]
+eco_cell NAND3x1_ASAP7_75t_R eco2_csr_read_n [list A $answer_state B $address_selected C [csr_output write] Y $read_n]
 
 # The decode stays beside the register block's state, so that the write
-# register, which also selects the answer, drives only short new wires
+# register, which also selects the answer, drives only short new wires. The
+# clear runs from there to every lane, so its two gates are strong LVT cells.
 set state_register [eco_register "u_csr.state\[0\]"]
-foreach name {decode_low decode_high register_window selected_n clear_n write read_n} {
+foreach name {state1 decode address_low address_selected wait_end_low wait_end answer_state write clear_n read_n} {
   eco_place_near [eco_instance eco2_csr_$name] $state_register
 }
 
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set prefix eco2_csr_lane$lane
   set data_register [eco_register "u_csr.wdata\[$lane\]"]
-  set clear_gate [eco_cell NOR2x1_ASAP7_75t_R ${prefix}_clear \
+  set clear_gate [eco_cell NOR2x2_ASAP7_75t_L ${prefix}_clear \
     [list A $clear_n B [eco_register_output "u_csr.wdata\[$lane\]"] Y [lindex $clear_nets $lane]]]
   eco_place_near $clear_gate $data_register
   set shown [eco_net ${prefix}_shown]
