@@ -92,6 +92,62 @@ Second review
      - The core's answer registers have no reset and change only when a new request is served, so an acknowledged answer stays valid until the APB side takes it.
      - ``core_reset``
 
+Review of the routed base
+-------------------------
+
+A third review read what the base revision landed with, without running the flow. Its findings and the two ECOs, which
+change what is seen at the ports, are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``psel`` and ``penable`` held high through ``presetn`` (a legal bus state in a reset of the APB domain alone) expose the slave's ``psel_q`` reset, which no test reached; a mutant without that reset survived.
+     - medium
+     - The specification states what the slave does with the bus in the first cycles after ``presetn`` and when a held transfer is answered, and the reference model follows it.
+     - ``apb_reset`` (transfers across ``presetn``, each answer checked to its ``pclk`` cycle); mutants, control 18 of 20
+   * - F2
+     - The hand-off SDC views source a helper from the sign-off installation, so they do not load at chip level.
+     - high
+     - Each view is written from the routed layout with the helper resolved to a named reference pin and the sourced files folded in.
+     - ``make handoff``: every port's slack under the view against the mode's own constraints, within 1 ps at SS, TT and FF; three broken views in tests/cases are rejected
+   * - F3
+     - The LEF abstract is a rectangle, so a chip-level placer sees the notch as part of the block; notch pins stop 0.1 um inside the edge.
+     - medium
+     - The abstract carries the L as a polygon on the OVERLAP layer. The pins stay 0.1 um inside: drawn to the edge in the abstract alone, the notch routing trial's wires stopped 68 nm short of the layout's metal, and moving them in the layout was not tried.
+     - ``make handoff`` (abstract read back, notch routing trial); runs/handoff_abstract.rst
+   * - F4
+     - The README picture shows only wires, so banks, maps and the crossbar cannot be told apart.
+     - low
+     - The picture shows outline, notch, macros by role, the crossbar, cell density and pins by interface, without routing; a congestion picture of the inner corner goes with a run record.
+     - ``make doc_picture``; runs/congestion_corner.rst
+   * - F5
+     - No record shows which paths set the slack figures, including the two stages that the ECOs use.
+     - low
+     - ``make worst_paths`` reports the worst setup path of each datapath group at SS and the worst hold paths at FF in both modes from a sign-off run.
+     - runs/worst_paths.rst
+   * - F6
+     - The DRC check samples 98 of the die's 486 windows per draw, so a single run says nothing of the rest.
+     - medium
+     - Further draws with other seeds on the final layout; the README states the windows checked and does not claim the die.
+     - runs/worst_paths.rst (DRC draws)
+   * - E1
+     - ECO 1 limits each gathered magnitude to 48, so merged values and weights change wherever a slot holds 49 to 63.
+     - change at the ports
+     - Revision B; specified in doc/interface.rst (Revisions B and C).
+     - ``arithmetic`` and the other runs on revision B's patched bench; equiv and rtl against the patched RTL
+   * - E2
+     - ECO 2 rounds half up, saturates at 255 and adds the ``SATURATION`` flags, so weights at scales 0 to 2, 6 and 7 and that register change.
+     - change at the ports
+     - Revision C; specified in doc/interface.rst (Revisions B and C). A clear that wins over a saturation in the same cycle is not seen at the ports, because the cycle in which the core serves a write is not specified.
+     - ``arithmetic`` and the other runs on revision C's patched bench; equiv and rtl against the patched RTL
+
 Cases checked and found sound: the four-phase crossing under each reset alone and both together, LLR -128, magnitudes 0
 and 63, priors 0 and 255, duplicate edge addresses, all-invalid maps, the map window at ten lanes, decoder pin capacity at
 ten lanes, port budgets with registers at the pins, the map read path, and the scan chain lengths. Two consequences of the

@@ -1,0 +1,73 @@
+ECO revisions B and C
+=====================
+
+Both ECOs run as a scripted stage (flow/eco.tcl with eco/eco1/change.tcl and eco/eco2/change.tcl) on the routed final
+database of the revision before, at ten lanes and ``THREADS=8``. The start's cells are locked, new cells go to free
+sites beside their loads, and only the nets whose pins changed are routed again. Each stage takes under three minutes.
+These runs were made on the layout of the base as rebuilt from commit 699c570 (same layout inputs as 0f2125f).
+
+Placement of the limit cells (revision B)
+-----------------------------------------
+
+The first run placed each new cell at the centre of every placed cell on its nets. The NOR2 that detects a magnitude
+of 48 or more then sat beside the gathered registers in the crossbar, about 85 um from boxplus, and drove its four
+OR2s over that distance:
+
+.. code-block:: text
+
+   gen_lane[7].u_edge_lane.u_measured.sum[5]$_DFF_P_/D     slack 15.7 ps
+   eco1_port15_both_high/Y (NOR2x1_ASAP7_75t_R)   fanout 4   9.1 fF   slew 155.2   92.9 ps
+
+The stage now places a new cell at the centre of the cells it drives, once those are placed, so the five cells of a
+port stand beside boxplus and the gathered register's own output carries the long wire as before. The cells are LVT
+NOR2x2 and OR2x2. Worst setup in the stage went to +39.0 ps in the flow and +52.6 ps in sign-off's extraction (the
+stage had +202.5 ps in the base).
+
+The first run also called ``repair_timing`` for setup and hold after the change. With the base's hold margin of 20 ps it
+inserted 89 hold buffers and resized 58 cells on paths that the change did not touch, so the stage no longer repairs:
+no path through a new cell misses.
+
+First sign-off of revision B
+----------------------------
+
+The first whole run read no netlist: each new cell had the same name as its output net, which Verilog does not allow
+(``Cannot add cell \eco1_port0_both_high because a signal with the same name was already created``). New nets now take
+the suffix ``_net``. The ``[frozen]`` table's exception for fill matched nothing (``frozen.except names that match no
+change: FILLER_*``), since the frozen check does not count fill, and was removed. Bench and coverage failed in that run
+because the patched bench did not exist yet.
+
+Register decode of revision C
+-----------------------------
+
+Sign-off's equiv and rtl checks found the ten flags and the ten low bits of ``xfer_rdata`` differing from the patched
+RTL. The flag registers had also been named with the plain-flop suffix where synthesis gives them the enabled-flop one
+(``saturated$_DFFE_PP_``). To find the cause, the flag's D cone was evaluated for all 65,536 states of its 16 source
+registers against the patched synthesis netlist. It differed in 118 of them: the change script took the register window
+as address bit 15 clear, where the map window is. With that fixed, a random comparison of ``xfer_rdata``'s cone found a
+second case: the answer register also loads at the end of a map wait (state 2, wait count 3), which the RTL's read of
+``SATURATION`` follows even though only a map access reaches it. The read term now follows both cycles. Equiv and rtl
+then passed (6 of 6 each).
+
+Timing of revision C
+--------------------
+
+The decode first sat where its loads pulled it, east of the register block, and the write register drove it over a
+long wire: ``u_csr.xfer_rdata[5]`` missed by 6.7 ps. The decode now starts beside the block's state register. The clear
+to the ten lanes then left lane 5's flag at -7.5 ps, through a NAND3x1 with ten loads (352 ps slew) and a NOR2x1 driving
+24.6 fF. Both became LVT x2 cells, and the worst setup path of revision C is again revision B's at +38.9 ps.
+
+======================================== ================== ==========================================
+figure (flow, after the stage)           revision B         revision C
+======================================== ================== ==========================================
+cells in the start (fill excluded)       66,422             66,522
+cells added / moved / removed            100 / 0 / 0        400 / 0 / 0
+share of the start                       0.15%              0.60%
+nets routed again                        220                622
+router DRC violations                    0                  0
+setup WNS at SS                          +39.0 ps           +38.9 ps
+hold WNS at SS / FF                      +42.3 / +11.1 ps   +40.6 / +11.1 ps
+scan chains                              as the base        10 flops added, 879 to 885 flops a chain
+======================================== ================== ==========================================
+
+Scan shift through all 12 chains and the four-state reset simulation passed on revision C's final netlist. Not checked
+here: the sign-off figures of the release run, which are in the README and runs/signoff.csv.
