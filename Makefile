@@ -132,21 +132,19 @@ ci_early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def --out build/signoff/ci_early -j $(THREADS)
 
 # Full sign-off of revisions A, B and C: every stage to GDS, both ECOs, then the sign-off command
-# on the three revisions side by side (SIGNOFF_JOBS threads each) with --record, then the project's
-# own checks on each. Every step runs even when an earlier one fails.
-SIGNOFF_JOBS ?= 5
+# on each revision in turn with --record, then the project's own checks on each. Every step runs
+# even when an earlier one fails. The runs go one at a time, because three side by side needed
+# more than the machine's 47 GB of memory.
 REVISIONS := base $(ECO_REVS)
 .PHONY: signoff
 signoff: gds eco
-	@status=0; pids=""; mkdir -p build/signoff; \
+	@status=0; mkdir -p build/signoff; \
 	for rev in $(REVISIONS); do \
 	  config=signoff/$(DESIGN).toml; [ $$rev = base ] || config=signoff/$(DESIGN)_$$rev.toml; \
-	  signoff run $$config --record --out build/signoff/$(DESIGN)-$$rev -j $(SIGNOFF_JOBS) \
-	    > build/signoff/$(DESIGN)-$$rev.log 2>&1 & \
-	  pids="$$pids $$!"; \
+	  signoff run $$config --record --out build/signoff/$(DESIGN)-$$rev -j $(THREADS) \
+	    > build/signoff/$(DESIGN)-$$rev.log 2>&1 || status=1; \
+	  echo "== sign-off of $$rev"; tail -1 build/signoff/$(DESIGN)-$$rev.log; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for rev in $(REVISIONS); do echo "== sign-off of $$rev"; tail -1 build/signoff/$(DESIGN)-$$rev.log; done; \
 	$(MAKE) --no-print-directory checks IR_REPORT=build/signoff/$(DESIGN)-base/report.json || status=1; \
 	for rev in $(ECO_REVS); do $(MAKE) --no-print-directory $${rev}_checks || status=1; done; \
 	exit $$status

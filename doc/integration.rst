@@ -142,3 +142,23 @@ Twelve chains of 879 or 880 flops are stitched by location after placement. The 
 layout (``scan_chains.txt``: chain, position, cell, instance, clock). The ASAP7 scan flop has only an inverted output,
 so data may be inverted along a chain; the listing gives each element's cell, from which the polarity at
 ``scan_out`` follows. Chain 0 passes from ``pclk`` registers to ``clk`` registers through one lockup latch.
+
+Revisions
+---------
+
+Three revisions are built from one repository: A (the base), B (A with the first ECO) and C (B with the second). ``make
+eco1_handoff`` and ``make eco2_handoff`` write B's and C's views into ``build/ermine_swc_eco1/handoff`` and
+``build/ermine_swc_eco2/handoff``, with the same files as above. Ports, pins, pin order, outline, macros and the clock
+tree are the same in all three, so the pin table above holds for each, and the same abstract and SDC views apply apart
+from their timing figures.
+
+==================== ====================================================================================
+revision             change at the ports and in the registers
+==================== ====================================================================================
+B                    Gathered magnitudes above 48 are taken as 48 before boxplus, so weights change
+                     wherever a slot held 49 to 63. No register or port changes.
+C                    Weights round half up and saturate at 255 instead of wrapping. ``SATURATION``
+                     (``0x800C``) holds one sticky flag a lane, cleared by writing 1 and by ``rst_n``.
+                     Ten flops are added, on existing clock-tree leaves and in chains 2, 5 and 7, so those
+                     chains grow to 885, 884 and 881 flops.
+==================== ====================================================================================
