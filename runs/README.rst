@@ -99,3 +99,43 @@ cells with taps, without macros. Each run has a short record beside this file.
      - 0
      - 8,827
      - ir_grid.rst
+   * - revision B, limit cells at the pin centre
+     - 10
+     - ECO, GDS
+     - +15.7
+     - 0
+     - +40.9 / +11.0
+     - 0
+     - 0
+     - 9,096
+     - eco_revisions.rst
+   * - revision B, limit cells beside boxplus
+     - 10
+     - ECO, GDS
+     - +39.0
+     - 0
+     - +42.3 / +11.1
+     - 0
+     - 0
+     - 9,098
+     - eco_revisions.rst
+   * - revision C, first decode
+     - 10
+     - ECO, GDS, equiv
+     - -6.7
+     - -42.6
+     - +40.4 / +11.1
+     - 0
+     - 0
+     - 9,139
+     - eco_revisions.rst
+   * - revision C, decode fixed, strong clear
+     - 10
+     - ECO, GDS
+     - +38.9
+     - 0
+     - +40.6 / +11.1
+     - 0
+     - 0
+     - 9,140
+     - eco_revisions.rst

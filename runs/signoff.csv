@@ -16,3 +16,38 @@ ermine_swc-base,setup_slack_ns,0.111254
 ermine_swc-base,synth_cells,47357
 ermine_swc-base,timed_endpoints,48614
 ermine_swc-base,wire_length_um,543097
+ermine_swc-eco1,bench_round_cycles,256
+ermine_swc-eco1,bench_round_latency_cycles,268
+ermine_swc-eco1,bench_workload_end_ns,72472
+ermine_swc-eco1,bench_workload_start_ns,69718
+ermine_swc-eco1,cell_area_um2,8836.7
+ermine_swc-eco1,core_area_um2,45887.8
+ermine_swc-eco1,die_area_um2,46837.5
+ermine_swc-eco1,eco_cells_changed,100
+ermine_swc-eco1,excepted_endpoints,490
+ermine_swc-eco1,exceptions,14
+ermine_swc-eco1,hold_slack_ns,0.011753
+ermine_swc-eco1,max_delays_ns,0.888
+ermine_swc-eco1,period_ns,0.888
+ermine_swc-eco1,power_mw,174.294
+ermine_swc-eco1,setup_slack_ns,0.052567
+ermine_swc-eco1,synth_cells,47439
+ermine_swc-eco1,timed_endpoints,48614
+ermine_swc-eco1,wire_length_um,544405
+ermine_swc-eco2,bench_round_cycles,256
+ermine_swc-eco2,bench_round_latency_cycles,268
+ermine_swc-eco2,bench_workload_end_ns,72472
+ermine_swc-eco2,bench_workload_start_ns,69718
+ermine_swc-eco2,cell_area_um2,8879.32
+ermine_swc-eco2,core_area_um2,45887.8
+ermine_swc-eco2,die_area_um2,46837.5
+ermine_swc-eco2,eco_cells_changed,400
+ermine_swc-eco2,excepted_endpoints,490
+ermine_swc-eco2,exceptions,14
+ermine_swc-eco2,hold_slack_ns,0.010667
+ermine_swc-eco2,max_delays_ns,0.888
+ermine_swc-eco2,period_ns,0.888
+ermine_swc-eco2,setup_slack_ns,0.052565
+ermine_swc-eco2,synth_cells,47949
+ermine_swc-eco2,timed_endpoints,48654
+ermine_swc-eco2,wire_length_um,549585

@@ -6,21 +6,34 @@ weights from them (map lookup, a 256-to-20 gather crossbar, exact boxplus, quant
 ten weight banks at the notch of the block's L-shaped outline. It is one flat block in ASAP7 at 1.125 GHz at the slow
 corner, with about 47,000 cells and 20 SRAM macros, and a 32-bit APB port on its own clock.
 
-![Routed layout](doc/images/ermine_swc.png)
+![Floorplan](doc/images/ermine_swc.png)
 
-The picture is drawn by the layout flow (flow/picture.tcl in `make gds`) from the routed database of commit 0f2125f and
-reduced to 64 colours by `make doc_picture`.
+The floorplan picture (maps blue, banks green, crossbar outlined, cell density grey, pins by interface, no routing) is
+drawn by flow/picture.tcl and flow/picture.py in `make gds` from the routed base and reduced by `make doc_picture`.
 
-**Status: revision A (base) signed off.** The whole sign-off run `signoff run signoff/ermine_swc.toml --record` on the
-layout built from commit 0f2125f ended in `SIGNOFF PASS ermine_swc-base: 28 passed` (frozen, antenna, rebuilt, levels,
-faults and record had nothing to judge), and the project's own checks (`make checks`) passed 5 of 5. The record is
-runs/ir_grid.rst, with excerpts in runs/signoff_base.txt. The two ECO revisions are not built yet.
+**Status: revisions A and B signed off, revision C not signed off.** A clean checkout of commit 19ae6c4 was built
+with `make signoff THREADS=8` (every stage to GDS, both ECOs, sign-off with `--record`). Results of that build:
+
+| revision | sign-off verdict | setup SS / TT / FF (ps) | hold SS / TT / FF (ps) | ECO cells added / moved |
+|---|---|---|---|---|
+| A, base | `SIGNOFF PASS ermine_swc-base: 27 passed` | +111.3 / +244.8 / +277.7 | +37.6 / +20.2 / +10.7 | n/a |
+| B, ECO 1 | `SIGNOFF PASS ermine_swc-eco1: 28 passed` | +52.6 / +244.7 / +278.8 | +38.1 / +20.2 / +11.8 | 100 / 0 (0.15% of 66,422) |
+| C, ECO 2 | `SIGNOFF FAIL ermine_swc-eco2`: power, ir, parasitics | +52.6 / +244.3 / +277.6 | +36.0 / +19.9 / +10.7 | 400 / 0 (0.60% of 66,522) |
+
+The base's run was killed for memory while the three ran side by side, and was run again alone on the same build;
+`make signoff` now runs them in turn. Revision C misses stand in signoff/pending: 42 nets whose pins the ECO changed
+have no or partial parasitics, and power and IR did not run because of it. Its equiv, rtl, frozen, bench, coverage,
+mutants, DRC, LVS and timing checks passed. The project's own checks were not rerun in that build after the revision C
+failure (the make run stopped in `eco2_checks`); scan shift and the four-state reset simulation passed on revision C's
+netlist before it. Release 1.0 is not declared, because revision C is not signed off. CI (`make test`) passed in a
+clean clone with an empty HOME: `ci: 6 passed, 0 failed` in 11 min 18 s. DRC ran on the tool's sampled windows only
+(98 of 486 per run). Figures touching the SRAMs are estimates (typical-only views).
 
 RTL freeze: commit 8232a91. After it an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from that run unless the row names another source. Every figure that touches an SRAM is an estimate,
+Figures below are from the earlier passing run of the base on commit 0f2125f unless the row names another source; the table above gives the release build. Every figure that touches an SRAM is an estimate,
 because the macros have only a typical timing view and placeholder power.
 
 | target | goal | result |
