@@ -351,6 +351,23 @@ proc report_stage {name {lines {}}} {
   puts [exec cat $::results_dir/reports/$name.rpt]
 }
 
+# Instances and nets whose name holds a bare bracket before a level of
+# hierarchy. The netlist reader stores a flat name with its generate brackets
+# escaped, and keeps a bare one only for a bus bit at the end (a port's net);
+# extraction's escaped name for a bare one within is not found again.
+proc check_names {when} {
+  set bare {}
+  foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+    set name [$object getName]
+    if {[regexp {(^|[^\\])\][^[]*\.} $name]} {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare] > 0} {
+    fail "[llength $bare] names with a bare bracket $when, such as [lrange $bare 0 2]"
+  }
+}
+
 proc check_legal {when} {
   with_output_to_variable placement_log { check_placement -verbose }
   puts -nonewline $placement_log

@@ -110,9 +110,20 @@ proc eco_replace_input {register pin net} {
   eco_reconnect [eco_register $register] $pin $net
 }
 
+# A flat hierarchical name as the netlist reader stores it: a bracket of a
+# generate index is escaped, since a bare one marks a bus bit. Sign-off's
+# extraction writes every name escaped, and an instance stored with bare
+# brackets is then not found when the parasitics are read back.
+proc db_name {name} {
+  if {[string first "\\" $name] >= 0} {
+    fail "name $name is escaped already"
+  }
+  return [string map {\[ \\\[ \] \\\]} $name]
+}
+
 # New nets take a suffix, so that no net shares a name with a new cell
 proc eco_net {name} {
-  set name ${name}_net
+  set name [db_name ${name}_net]
   if {[$::block findNet $name] ne "NULL"} {
     fail "net $name exists already"
   }
@@ -125,6 +136,10 @@ proc eco_cell {master_name name connections} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     fail "no cell $master_name"
+  }
+  set name [db_name $name]
+  if {[$::block findInst $name] ne "NULL"} {
+    fail "instance $name exists already"
   }
   set inst [odb::dbInst_create $::block $master $name]
   foreach {pin net} $connections {
@@ -400,7 +415,7 @@ foreach flop $eco_flops {
   eco_reconnect $next SI [[eco_pin $flop QN] getNet]
   touch $scan_net
   touch $enable_net
-  set chain_rows [linsert $chain_rows $host+1 [list $chain 0 flop SDFHx1_ASAP7_75t_R [$flop getName] clk]]
+  set chain_rows [linsert $chain_rows $host+1 [list $chain 0 flop SDFHx1_ASAP7_75t_R [string map {\\ {}} [$flop getName]] clk]]
   lappend clock_report [format "%s: leaf %s at %.1f um, scan chain %d after %s at %.1f um" [$flop getName] \
     [$leaf getName] [to_microns $leaf_distance] $chain $host_name [to_microns $host_distance]]
 }
@@ -498,6 +513,7 @@ filler_placement $filler_masters
 global_connect
 check_legal "after fill"
 check_supplies 0
+check_names "after the ECO"
 
 # Figures of the change against the start database
 set added 0

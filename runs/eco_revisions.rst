@@ -71,3 +71,53 @@ scan chains                              as the base        10 flops added, 879 
 
 Scan shift through all 12 chains and the four-state reset simulation passed on revision C's final netlist. Not checked
 here: the sign-off figures of the release run, which are in the README and runs/signoff.csv.
+
+Parasitics of revision C
+------------------------
+
+The clean build of 19ae6c4 failed revision C's parasitics check on 42 of 59,900 nets, and power and IR could not read
+the extraction (``net gen_lane\[1\].u_edge_lane.saturated$_DFFE_PP_ not found``). The 42 nets are exactly the nets
+on a pin of the ten new flops, read from that run's DEF:
+
+=================================== ===== ===========================================================
+class                               nets  examples
+=================================== ===== ===========================================================
+clock leaf (CLK)                    5     ``clknet_leaf_203_clk``, ``clknet_leaf_224_clk``
+scan input (SI, the host's net)     10    ``_002519_``, ``_002825_``, ``net10508``
+scan enable (SE)                    7     ``scan_en_0_222``, ``scan_en_0_305``
+flop D                              10    ``eco2_lane0_flag_d_net``
+flop output (QN)                    10    ``eco2_lane0_flag_n_net``
+=================================== ===== ===========================================================
+
+No other net fails, and no net of revision B did. ``scan_en_0_222`` (two new flops among 35 pins) against
+``scan_en_0_224`` (all pins of synthesised flops), which passes:
+
+- In the DEF every synthesised flop is written with its generate brackets escaped
+  (``gen_lane\[1\].u_edge_lane.u_quantizer.weight\[7\]$_DFF_P_``), the new flops with bare ones
+  (``gen_lane[1].u_edge_lane.saturated$_DFFE_PP_``).
+- The written netlist gives both the same form (``\gen_lane[1].u_edge_lane.saturated$_DFFE_PP_``), and so does the
+  extraction's name map (``*691928 gen_lane\[1\]\.u_edge_lane\.saturated\$_DFFE_PP_``); the net is fully extracted.
+- Read back against the database, the name of a synthesised flop is found in either form, and a new flop's only in
+  the bare one: a bare bracket in the database marks a bus bit. Each of the 42 nets therefore lost its pins on the
+  new flops when the parasitics were loaded.
+
+Cause: the ECO stage created the flops under the register's RTL name as given (``eco_cell`` in flow/eco.tcl), where
+the netlist reader escapes every bracket before a level of hierarchy. Revision B's cells have no bracket in their
+names. The stage now escapes new cell and net names the same way (``db_name``), and checks every instance and net of
+the final database for a bare bracket before a hierarchy level (``check_names`` in flow/common.tcl). That check
+rejected the old revision C database (``10 names with a bare bracket``) and passes revisions B and C as now built.
+The rerun of both ECO stages gave the same revision B layout (final DEF and netlist byte for byte) and the same
+placement and timing in revision C (setup +38.9 ps, hold +11.1 ps at FF). Sign-off's parasitics, power and IR checks
+on the rebuilt revision C (``--only parasitics,power,ir``) then passed every item; their only failure was the stale
+pending rows, which were removed.
+
+Power of revision B
+-------------------
+
+Revision B's ``power_mw`` in the clean build of 19ae6c4 was 174.2944 mW against the base's 174.2940 mW. The activity
+does reach the new cells: power/instances.tsv of B's run gives each of the 100 ``eco1_*`` cells between 0.3 and 2.1 uW,
+60.6 uW together (28.7 internal, 31.8 switching, 0.1 leakage), and the activity file sets all 300 of their pins. The
+same workload, now limited at the ports, changes the data downstream: the cells common to both runs drew 60.2 uW less,
+mostly in the edge lanes (named lane cells -28.8 uW, unnamed gates -26.1 uW, repair buffers -11.1 uW, banks -5.6 uW)
+against +12.8 uW in the gathered registers, whose next state the limit now drives. The total moved by +0.35 uW, which
+the three decimals of the recorded figure do not show.
