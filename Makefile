@@ -131,23 +131,40 @@ ci_equiv: place
 ci_early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def --out build/signoff/ci_early -j $(THREADS)
 
-# Full sign-off of revisions A, B and C: every stage to GDS, both ECOs, then the sign-off command
-# on each revision in turn with --record, then the project's own checks on each. Every step runs
-# even when an earlier one fails. The runs go one at a time, because three side by side needed
-# more than the machine's 47 GB of memory.
+# Release run of revisions A, B and C: every stage to GDS, both ECOs, the sign-off command on
+# each revision in turn with --record, the project's own checks on each, the equivalence of each
+# final netlist with its RTL, and the hand-off views of each with their checks. Every step runs
+# even when an earlier one fails, and the closing lines give each step's outcome and each
+# sign-off verdict. The sign-off runs go one at a time, because three side by side needed more
+# than the machine's 47 GB of memory.
 REVISIONS := base $(ECO_REVS)
-.PHONY: signoff
-signoff: gds eco
-	@status=0; mkdir -p build/signoff; \
-	for rev in $(REVISIONS); do \
-	  config=signoff/$(DESIGN).toml; [ $$rev = base ] || config=signoff/$(DESIGN)_$$rev.toml; \
-	  signoff run $$config --record --out build/signoff/$(DESIGN)-$$rev -j $(THREADS) \
-	    > build/signoff/$(DESIGN)-$$rev.log 2>&1 || status=1; \
-	  echo "== sign-off of $$rev"; tail -1 build/signoff/$(DESIGN)-$$rev.log; \
+SIGNOFF_RUNS := $(addprefix signoff_,$(REVISIONS))
+RELEASE_STEPS := gds eco $(SIGNOFF_RUNS) checks $(addsuffix _checks,$(ECO_REVS)) \
+  final_equiv $(addsuffix _equiv,$(ECO_REVS)) handoff $(addsuffix _handoff,$(ECO_REVS)) worst_paths_all
+signoff_config = signoff/$(DESIGN)$(if $(filter base,$(1)),,_$(1)).toml
+
+.PHONY: signoff final_equiv $(SIGNOFF_RUNS)
+signoff:
+	@mkdir -p build/signoff; rm -f build/signoff/steps.txt; failed=0; \
+	for step in $(RELEASE_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then outcome=PASS; else outcome=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$outcome $$step" >> build/signoff/steps.txt; \
 	done; \
-	$(MAKE) --no-print-directory checks IR_REPORT=build/signoff/$(DESIGN)-base/report.json || status=1; \
-	for rev in $(ECO_REVS); do $(MAKE) --no-print-directory $${rev}_checks || status=1; done; \
-	exit $$status
+	echo "== release run"; cat build/signoff/steps.txt; \
+	for rev in $(REVISIONS); do tail -1 build/signoff/$(DESIGN)-$$rev.log 2>/dev/null || echo "no sign-off log of $$rev"; done; \
+	echo "signoff: $$(( $(words $(RELEASE_STEPS)) - failed )) steps passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# One revision's sign-off run, recorded into runs/signoff.csv
+$(SIGNOFF_RUNS): signoff_%:
+	@mkdir -p build/signoff
+	@signoff run $(call signoff_config,$*) --record --out build/signoff/$(DESIGN)-$* -j $(THREADS) \
+	  > build/signoff/$(DESIGN)-$*.log 2>&1; status=$$?; tail -1 build/signoff/$(DESIGN)-$*.log; exit $$status
+
+# The base's final netlist, proved equal to the RTL
+final_equiv: $(LAYOUT_DIR)/11_finish.odb
+	@$(MAKE) --no-print-directory equiv NETLIST=$(LAYOUT_DIR)/final/$(DESIGN).v EQUIV_DIR=$(BUILD)/equiv_final
 
 # Worst paths of a sign-off run (by default the base's): setup by datapath group at SS, hold at
 # FF in both modes, each corner and mode in a session of its own
@@ -171,6 +188,19 @@ doc_picture: $(BUILD)/final/$(DESIGN).png $(BUILD)/congestion_corner.png
 	@mkdir -p doc/images
 	convert $(BUILD)/final/$(DESIGN).png -colors 64 -define png:exclude-chunks=date,time PNG8:doc/images/$(DESIGN).png
 	convert $(BUILD)/congestion_corner.png -colors 64 -define png:exclude-chunks=date,time PNG8:doc/images/congestion_corner.png
+
+# Worst paths of every revision's sign-off run, and their short record (build/signoff/worst_paths.rst,
+# which runs/worst_paths.rst is a copy of)
+REVISION_LABELS := base=A eco1=B eco2=C
+.PHONY: worst_paths_all
+worst_paths_all:
+	@status=0; for rev in $(REVISIONS); do \
+	  echo "worst paths of $$rev"; \
+	  $(MAKE) --no-print-directory worst_paths WORST_PATHS_RUN=build/signoff/$(DESIGN)-$$rev || status=1; \
+	done; \
+	[ $$status -eq 0 ] && python3 flow/worst_paths_excerpt.py \
+	  $(foreach pair,$(REVISION_LABELS),--run $(word 2,$(subst =, ,$(pair)))=build/signoff/$(DESIGN)-$(word 1,$(subst =, ,$(pair)))) \
+	  --build "the build of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" --out build/signoff/worst_paths.rst
 
 clean:
 	rm -rf $(BUILD)

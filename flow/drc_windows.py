@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Counts the distinct 10 um windows that sign-off's DRC check ran on, over one or more sign-off runs."""
+"""Counts the distinct 10 um windows that sign-off's DRC check ran on, over one or more sign-off runs.
+
+With --eco START.def FINAL.def it also finds the windows that hold a cell that the ECO added or a
+wire of a net whose routing it changed, and counts how many of those the runs drew.
+"""
 
 import argparse
 import glob
 import math
 import os
+import re
 import statistics
 import sys
 
@@ -34,9 +39,85 @@ def window_of(path):
     return int(centre_x // (die.width() / columns)), int(centre_y // (die.height() / rows)), columns * rows
 
 
+def read_def(path):
+    """Units, die box, placed components (name: (master, x, y)) and each net's routing text."""
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = [int(value) for value in re.search(r"^DIEAREA (.*);", text, re.M).group(1).replace("(", " ").replace(")", " ").split()]
+    components = {}
+    section = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    for match in re.finditer(r"^\s*- (\S+) (\S+) [^\n]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", section, re.M):
+        components[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    nets = {}
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    for entry in section.split("\n    - ")[1:]:
+        name = entry.split(None, 1)[0]
+        routing = entry.find("+ ROUTED")
+        nets[name] = entry[routing:] if routing >= 0 else ""
+    if not components or not nets:
+        raise ValueError(f"{path}: no components or no nets read")
+    xs, ys = die[0::2], die[1::2]
+    return units, (min(xs), min(ys), max(xs), max(ys)), components, nets
+
+
+def wire_boxes(routing):
+    """Boxes of the routed segments and vias of a net, in DEF units."""
+    boxes = []
+    for path in re.split(r"\+ ROUTED|\bNEW\b", routing):
+        points = []
+        x = y = None
+        for match in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)", path):
+            x = x if match.group(1) == "*" else int(match.group(1))
+            y = y if match.group(2) == "*" else int(match.group(2))
+            points.append((x, y))
+        if len(points) == 1:
+            boxes.append((points[0][0], points[0][1], points[0][0], points[0][1]))
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            boxes.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return boxes
+
+
+def eco_windows(start_path, final_path, lef_paths):
+    """Windows (column, row) that hold an added cell or a wire of a net whose routing changed."""
+    sizes = {}
+    for lef in lef_paths:
+        with open(lef) as handle:
+            for match in re.finditer(r"^MACRO (\S+).*?^\s*SIZE (\S+) BY (\S+) ;", handle.read(), re.M | re.S):
+                sizes[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    _, _, start_cells, start_nets = read_def(start_path)
+    units, die, final_cells, final_nets = read_def(final_path)
+    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
+
+    def covered(box):
+        x0, y0, x1, y1 = ((value - die[index % 2]) / units for index, value in enumerate(box))
+        first_column, last_column = int(x0 // (width / columns)), int(min(x1, width - 1e-6) // (width / columns))
+        first_row, last_row = int(y0 // (height / rows)), int(min(y1, height - 1e-6) // (height / rows))
+        return {(column, row) for column in range(first_column, last_column + 1) for row in range(first_row, last_row + 1)}
+
+    windows = set()
+    # Fill is no logic: the stage puts the start's fill back where it is free and fills the gaps
+    added = [name for name in final_cells if name not in start_cells and not final_cells[name][0].startswith("FILLER")]
+    for name in added:
+        master, x, y = final_cells[name]
+        if master not in sizes:
+            raise ValueError(f"no size for {master} in the LEF files")
+        cell_width, cell_height = sizes[master]
+        windows |= covered((x, y, x + cell_width * units, y + cell_height * units))
+    changed = [name for name in final_nets if start_nets.get(name) != final_nets[name]]
+    for name in changed:
+        for box in wire_boxes(final_nets[name]):
+            windows |= covered(box)
+    return windows, len(added), len(changed), columns * rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off run folders, each with drc/window*.gds")
+    parser.add_argument("--eco", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
+                        help="count the windows of the cells that an ECO added and the nets whose routing it changed")
+    parser.add_argument("--lef", nargs="*", default=[], help="cell LEF files, for the added cells' sizes")
     args = parser.parse_args()
 
     union = set()
@@ -51,6 +132,16 @@ def main():
         union |= windows
         print(f"{run}: {len(paths)} windows, {len(windows)} distinct")
     print(f"distinct windows over {len(args.runs)} runs: {len(union)} of {total}")
+    if args.eco:
+        windows, added, changed, eco_total = eco_windows(*args.eco, args.lef)
+        if eco_total != total:
+            print(f"FAIL the DEF gives {eco_total} windows, the runs {total}")
+            return 1
+        missing = sorted(windows - union)
+        print(f"ECO windows: {len(windows)} hold one of {added} added cells or a wire of {changed} nets routed again; "
+              f"{len(windows) - len(missing)} of them drawn, {len(missing)} not")
+        if missing:
+            print("not drawn: " + " ".join(f"{column},{row}" for column, row in missing))
     return 0
 
 

@@ -84,6 +84,28 @@ proc report_group {title from to delay} {
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 if {$corner eq "SS"} {
+  # The block's worst path first, whichever clock and group it falls in:
+  # the worst path of each path group, and of those the one with least slack
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 1 -format full -digits 1 -fields {fanout}
+  set report [sta::redirect_string_end]
+  set worst ""
+  foreach block [lrange [split [string map [list "Startpoint:" "\x01Startpoint:"] $report] "\x01"] 1 end] {
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $block -> slack]} {
+      fail "a setup path without slack in the block's report"
+    }
+    if {$worst eq "" || $slack < $worst_slack} {
+      set worst $block
+      set worst_slack $slack
+    }
+  }
+  if {$worst eq ""} {
+    fail "no setup path in the block"
+  }
+  regexp -line {^Startpoint: (\S+)} $worst -> start
+  regexp -line {^Endpoint: (\S+)} $worst -> end
+  puts $out "\n== worst of the block: slack $worst_slack ps, $start to $end"
+  puts $out [string trim $worst]
   foreach {title from to} $setup_groups {
     report_group $title $from $to max
   }
