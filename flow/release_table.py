@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+"""Writes the table of targets against the measured figures of revisions A, B and C.
+
+Every figure comes from one release build: the sign-off reports (build/signoff/DESIGN-REV/report.json),
+the project's own checks of each revision, the layout reports of the flow and the ECO stages, the
+worst-path reports and the list of release steps (build/signoff/steps.txt). A figure that is missing
+from its report is an error, never a blank.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+REVISIONS = [("A", "base"), ("B", "eco1"), ("C", "eco2")]
+
+
+class Missing(Exception):
+    pass
+
+
+def text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise Missing(f"{path}: {error}")
+
+
+def find(pattern, path, group=1):
+    match = re.search(pattern, text(path), re.M)
+    if not match:
+        raise Missing(f"{path}: no line matching {pattern!r}")
+    return match.group(group) if isinstance(group, int) else match.groups()
+
+
+class Revision:
+    def __init__(self, build, label, rev, design):
+        self.label, self.rev = label, rev
+        self.layout = f"{build}/{design}" if rev == "base" else f"{build}/{design}_{rev}"
+        self.checks = f"{build}/checks" if rev == "base" else f"{self.layout}/checks"
+        self.run = f"{build}/signoff/{design}-{rev}"
+        self.report = json.loads(text(f"{self.run}/report.json"))
+        self.stage_report = f"{self.layout}/reports/final.rpt" if rev == "base" else f"{self.layout}/reports/eco.rpt"
+
+    def figure(self, name):
+        if name not in self.report["figures"]:
+            raise Missing(f"{self.run}/report.json: no figure {name}")
+        return self.report["figures"][name]
+
+    def ps(self, name):
+        return f"{self.figure(name) * 1000:+.1f}"
+
+    def verdict(self):
+        log = text(f"{self.run}.log").strip().splitlines()
+        if not log or not log[-1].startswith("SIGNOFF"):
+            raise Missing(f"{self.run}.log: no verdict line")
+        return log[-1].split(";")[0]
+
+    def stage_slack(self, group):
+        return find(rf"^== {re.escape(group)}: slack (-?[0-9.]+) ps", f"{self.run}/worst_paths_SS_func.txt")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build", help="the build folder")
+    parser.add_argument("--design", default="ermine_swc")
+    parser.add_argument("--name", required=True, help="the build, as the table names it")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        revisions = [Revision(args.build, label, rev, args.design) for label, rev in REVISIONS]
+        steps = dict(reversed(line.split(None, 1)) for line in text(f"{args.build}/signoff/steps.txt").split("\n") if line)
+
+        def step(name):
+            if name not in steps:
+                raise Missing(f"{args.build}/signoff/steps.txt: no step {name}")
+            return steps[name]
+
+        def each(function):
+            return [function(revision) for revision in revisions]
+
+        def skew(revision):
+            low, high, spread = find(r"^clk at ss\n  registers\s+\d+ sinks, min\s+([0-9.]+), max\s+([0-9.]+), mean\s+[0-9.]+, skew\s+([0-9.]+) ps",
+                                     f"{revision.checks}/clock_tree/clock_tree.log", group=None)
+            return f"{spread} ps, insertion {low} to {high} ps (own); {revision.figure('clock_skew_ns') * 1000:.1f} ps (sign-off)"
+
+        def eco_change(revision):
+            if revision.rev == "base":
+                return "n/a"
+            start = int(find(r"^cells in the start database[^:]*: (\d+)", revision.stage_report))
+            added, moved, removed = (int(revision.figure(name)) for name in ("cells_added", "cells_moved", "cells_removed"))
+            return f"{added} / {moved} / {removed} ({100.0 * (added + moved + removed) / start:.2f}% of {start:,})"
+
+        def own(check, rev_step):
+            pattern = "^" + check + r": (\d+ passed, \d+ failed)"
+            return lambda revision: find(pattern, own_log(revision, check)) + ", " + step(rev_step(revision))
+
+        def own_log(revision, check):
+            return {"scan_shift": f"{revision.checks}/scan_shift/sim.log",
+                    "reset_sim": f"{revision.checks}/reset_sim/layout/sim.log"}[check]
+
+        def checks_step(revision):
+            return "checks" if revision.rev == "base" else f"{revision.rev}_checks"
+
+        rows = [
+            ("sign-off", "SIGNOFF PASS", each(lambda r: f"`{r.verdict()}`")),
+            ("setup at SS, func (clk 0.888 ns, 5% OCV)", ">= 0", each(lambda r: f"{r.ps('setup_slack_func_SS_ns')} ps")),
+            ("setup at TT / FF, func", ">= 0", each(lambda r: f"{r.ps('setup_slack_func_TT_ns')} / {r.ps('setup_slack_func_FF_ns')} ps")),
+            ("hold at SS / TT / FF, func", ">= 0",
+             each(lambda r: f"{r.ps('hold_slack_func_SS_ns')} / {r.ps('hold_slack_func_TT_ns')} / {r.ps('hold_slack_func_FF_ns')} ps")),
+            ("shift mode: setup at SS, hold at FF", ">= 0",
+             each(lambda r: f"{r.ps('setup_slack_shift_SS_ns')} / {r.ps('hold_slack_shift_FF_ns')} ps")),
+            ("gathered register to boxplus (setup, SS)", ">= 0", each(lambda r: f"{r.stage_slack('gathered register to boxplus')} ps")),
+            ("quantizer (setup, SS)", ">= 0", each(lambda r: f"{r.stage_slack('quantizer')} ps")),
+            ("ECO cells added / moved / removed", "at most 1% of the start", each(eco_change)),
+            ("throughput", "a round every 256 cycles", each(lambda r: f"{r.figure('bench_round_cycles'):.0f} cycles")),
+            ("round latency, uncontended", "at most 270 cycles", each(lambda r: f"{r.figure('bench_round_latency_cycles'):.0f} cycles")),
+            ("cells: synthesis / placed", "about 50,000, at most 100,000",
+             each(lambda r: f"{r.figure('synth_cells'):,} / {r.figure('placed_cells'):,}")),
+            ("die (bounding box of the L)", "at most 46,840 um2", each(lambda r: f"{r.figure('die_area_um2'):,.1f} um2")),
+            ("utilization on the L (flow)", "45% at the start",
+             each(lambda r: find(r"^utilization on the L\s+([0-9.]+ %)", r.stage_report))),
+            ("SLVT share", "at most 28% of cells",
+             each(lambda r: find(r"^PASS slvt_share: \d+ of \d+ cells are SLVT, ([0-9.]+ %)", r.checks + "/slvt_share/slvt_share.log"))),
+            ("clock skew of clk at SS", "", each(skew)),
+            ("static IR drop", "at most 3%", each(lambda r: f"{r.figure('ir_drop_pct'):.2f}% (estimate)")),
+            ("power in the workload, TT", "", each(lambda r: f"{r.figure('power_mw'):.3f} mW (estimate)")),
+            ("DRC violations / router violations", "0", each(lambda r: f"{r.figure('drc_violations')} / {r.figure('router_violations')}")),
+            ("scan shift through every chain", "12 chains", each(own("scan_shift", checks_step))),
+            ("no control output unknown after reset", "", each(own("reset_sim", checks_step))),
+            ("final netlist equal to its RTL (own job)", "equivalent",
+             each(lambda r: step("final_equiv" if r.rev == "base" else f"{r.rev}_equiv"))),
+            ("hand-off views and their checks", "built and checked",
+             each(lambda r: step("handoff" if r.rev == "base" else f"{r.rev}_handoff"))),
+            ("coverage: lines / branches", "90%",
+             each(lambda r: f"{r.figure('lines_percent'):.1f}% / {r.figure('branches_percent'):.1f}%")),
+            ("mutants: all / control", "85% / 70%",
+             each(lambda r: f"{r.figure('mutants_percent'):.1f}% / {r.figure('control_mutants_percent'):.1f}%")),
+        ]
+    except Missing as error:
+        print(f"FAIL {error}")
+        return 1
+
+    lines = [f"<!-- Generated by flow/release_table.py from {args.name}. -->",
+             "| target | goal | A, base | B, ECO 1 | C, ECO 2 |", "|---|---|---|---|---|"]
+    for name, goal, values in rows:
+        lines.append(f"| {name} | {goal} | " + " | ".join(values) + " |")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"release_table: {args.out}, {len(rows)} rows")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
