@@ -41,11 +41,25 @@ SDC_LAYOUT := $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef
 
 $(HANDOFF_WORK)/sdc_%.sha256: $(LAYOUT_DIR)/11_finish.odb FORCE
 	$(call stamp,$(SDC_LAYOUT) constraints/$*.sdc $(wildcard constraints/*.tcl) $(SDC_HELPER) \
-	  flow/handoff_sdc.tcl $(FLOW_COMMON) $(SDC_LIBERTY),$(SDC_CORNERS))
+	  flow/handoff_sdc.tcl flow/handoff_arrivals.tcl $(FLOW_COMMON) $(SDC_LIBERTY),$(SDC_CORNERS))
 
-$(SDC_VIEWS): $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/sdc_%.sha256
+# Register clock arrivals of a mode, one session a corner, from which the view's reference pins are chosen
+ARRIVALS_DIR := $(HANDOFF_WORK)/arrivals
+$(ARRIVALS_DIR)/%.done: $(HANDOFF_WORK)/sdc_%.sha256
+	@mkdir -p $(ARRIVALS_DIR)
+	@rm -f $@
+	@for corner in $(SDC_CORNERS); do \
+	  RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) HANDOFF_MODE=$* HANDOFF_CORNER=$$corner \
+	    HANDOFF_ARRIVALS=$(ARRIVALS_DIR)/$*_$$corner.txt \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_arrivals.tcl \
+	    > $(ARRIVALS_DIR)/$*_$$corner.log 2>&1 || \
+	    { grep -h '^FAIL' $(ARRIVALS_DIR)/$*_$$corner.log || tail -20 $(ARRIVALS_DIR)/$*_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+$(SDC_VIEWS): $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/sdc_%.sha256 $(ARRIVALS_DIR)/%.done
 	$(call handoff_run,$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_CORNERS="$(SDC_CORNERS)" HANDOFF_HELPER=$(SDC_HELPER) \
-	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_sdc.tcl)
+	  HANDOFF_ARRIVALS_DIR=$(ARRIVALS_DIR) openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_sdc.tcl)
 
 # Abstract
 ABSTRACT_VIEW := $(HANDOFF_DIR)/$(DESIGN).lef

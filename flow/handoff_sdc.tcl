@@ -6,11 +6,13 @@ set mode $::env(HANDOFF_MODE)
 set corners $::env(HANDOFF_CORNERS)
 set handoff_dir $::env(HANDOFF_DIR)
 set helper_file [file normalize $::env(HANDOFF_HELPER)]
+set arrivals_dir $::env(HANDOFF_ARRIVALS_DIR)
 set mode_sdc constraints/$mode.sdc
 file mkdir $handoff_dir
 
-# Every corner that sign-off times. The budgets' reference register is
-# picked with all of them loaded, so that one view serves each corner.
+# Every corner that sign-off times, loaded together for the mean arrivals
+# that the view records. The budgets' reference register is chosen from the
+# arrivals of one session a corner (reference_pin).
 set_thread_count $thread_count
 define_corners {*}$corners
 foreach corner $corners {
@@ -38,14 +40,68 @@ set_propagated_clock [all_clocks]
 
 # The mode's files in one, with the arrival helper's answers written out
 set references {}
+
+# The reference pin of a clock: of the register clock pins, the one whose early and late arrivals
+# lie nearest, at the worst corner, to those of the pin that the helper picks in a session of
+# that corner alone, as sign-off times each corner. The arrivals come from flow/handoff_arrivals.tcl.
+proc reference_pin {clock} {
+  global corners mode arrivals_dir
+  set gaps {}
+  set seen {}
+  foreach corner $corners {
+    set file $arrivals_dir/${mode}_$corner.txt
+    if {![file exists $file]} {
+      fail "no arrivals $file"
+    }
+    set input [open $file]
+    set pick ""
+    foreach line [split [read $input] "\n"] {
+      if {[llength $line] != 5 || [lindex $line 1] ne $clock} {
+        continue
+      }
+      lassign $line kind - pin early late
+      if {$kind eq "pick"} {
+        set pick [list $early $late]
+        continue
+      }
+      if {$pick eq ""} {
+        fail "$file: no reference pick of $clock before its sinks"
+      }
+      set gap [expr {max(abs($early - [lindex $pick 0]), abs($late - [lindex $pick 1]))}]
+      if {![dict exists $gaps $pin] || $gap > [dict get $gaps $pin]} {
+        dict set gaps $pin $gap
+      }
+      dict lappend seen $pin $corner
+    }
+    close $input
+    if {$pick eq ""} {
+      fail "$file: no reference pick of $clock"
+    }
+  }
+  set best ""
+  dict for {pin gap} $gaps {
+    if {[llength [dict get $seen $pin]] != [llength $corners]} {
+      continue
+    }
+    if {$best eq "" || $gap < $best_gap} {
+      set best $pin
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    fail "no register of $clock has arrivals at every corner"
+  }
+  puts [format "View %s: %s reference %s, within %.2f ps of the helper's pick at each of %s" \
+    $mode $clock $best $best_gap [join $corners ", "]]
+  return $best
+}
+
 proc reference_lines {variable clock} {
   global corners references mode
-  set words [at_mean_arrival $clock]
-  set at [lsearch -exact $words -reference_pin]
-  if {$at < 0} {
-    fail "the clock arrival helper gives $clock no reference pin, so its tree is not in the timing"
+  set pin_name [reference_pin $clock]
+  if {[llength [get_pins -quiet $pin_name]] != 1} {
+    fail "reference pin $pin_name of $clock is not in the layout"
   }
-  set pin_name [get_full_name [lindex $words $at+1]]
   set pin_variable ${clock}_reference
   dict set references $variable "-clock $clock -reference_pin \$$pin_variable"
   set means [join [lmap corner $corners {format "%.1f ps at %s" [mean_clock_arrival $clock $corner] $corner}] ", "]
@@ -53,7 +109,7 @@ proc reference_lines {variable clock} {
   set lines {}
   if {[dict size $references] == 1} {
     lappend lines \
-      "# Each budget counts from a reference pin, the clock pin of the register nearest its clock's mean" \
+      "# Each budget counts from a reference pin, the clock pin of a register whose arrival stands for its clock's mean" \
       "# arrival at every corner, as found on the routed block. The budgets follow the block's own tree that way."
   }
   lappend lines "# $clock: mean arrival $means" "set $pin_variable \[get_pins {$pin_name}\]"

@@ -1,0 +1,70 @@
+# Clock arrivals of one mode at one corner, read as sign-off reads the routed block: this corner
+# alone, the mode's own constraints with the arrival helper, and the extraction before and after
+# them. For each clock it writes the register that the helper picks as the budgets' reference and
+# the early and late arrival of every register clock pin, so that the SDC view can name one pin
+# that stands for the helper's pick at every corner.
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set out_file $::env(HANDOFF_ARRIVALS)
+
+proc stop {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+foreach lib [concat [lmap lib $slow_libs {string map [list _SS_ _${corner}_] $lib}] $macro_libs] {
+  if {![file exists $lib]} {
+    stop "no $corner Liberty $lib"
+  }
+  read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $results_dir/final/$design.def
+read_spef $results_dir/final/$design.spef
+set clock_tree_built 1
+source constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $results_dir/final/$design.spef
+report_worst_slack -max -digits 2
+
+set output [open $out_file.new w]
+puts $output "# $mode at $corner: clock, register clock pin, early and late rising arrival (ps); 'pick' marks the helper's reference"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set words [at_mean_arrival $name]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    continue
+  }
+  set pick [lindex $words $at+1]
+  set count 0
+  foreach pin [concat [list $pick] [all_registers -rise_clock $name -edge_triggered -clock_pins]] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e6 || abs($late) > 1e6} {
+      continue
+    }
+    set kind [expr {$count == 0 ? "pick" : "sink"}]
+    if {$kind eq "pick" && $pin ne $pick} {
+      stop "no arrival at the helper's reference pin of $name"
+    }
+    puts $output [format "%s %s {%s} %.4f %.4f" $kind $name [get_full_name $pin] $early $late]
+    incr count
+  }
+  if {$count < 2} {
+    stop "no register arrivals of $name"
+  }
+}
+close $output
+file rename -force $out_file.new $out_file
+puts "Arrivals: $out_file"
