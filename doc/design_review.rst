@@ -130,13 +130,13 @@ change what is seen at the ports, are below.
    * - F5
      - No record shows which paths set the slack figures, including the two stages that the ECOs use.
      - low
-     - ``make worst_paths`` reports the worst setup path of each datapath group at SS and the worst hold paths at FF in both modes from a sign-off run.
+     - ``make worst_paths`` reports the block's worst setup path and that of each datapath group at SS, and the worst hold paths at FF in both modes, from a sign-off run; the release run does so for revisions A, B and C.
      - runs/worst_paths.rst
    * - F6
      - The DRC check samples 98 of the die's 486 windows per draw, so a single run says nothing of the rest.
      - medium
-     - Further draws with other seeds on the final layout; the README states the windows checked and does not claim the die.
-     - runs/worst_paths.rst (DRC draws)
+     - Further draws with other seeds on the final layout of each revision, counted by flow/drc_windows.py; the README states the windows checked and does not claim the die.
+     - runs/drc_windows.rst
    * - E1
      - ECO 1 limits each gathered magnitude to 48, so merged values and weights change wherever a slot holds 49 to 63.
      - change at the ports

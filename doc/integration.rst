@@ -74,10 +74,11 @@ so. Clocks, uncertainty, case analysis, drivers, loads, derates and exceptions a
 
 Port budgets count from the mean clock arrival at the block's registers, not from the clock port, so that they follow
 the block's own tree at every corner. Sign-off finds that mean with a helper of its own, which chip integration does
-not have. The view names instead a reference pin for each clock, the clock pin of the register nearest the mean arrival
-at SS, TT and FF together, and a comment gives the mean arrivals. For example, in the functional view ``clk`` counts
-from ``gen_lane[9].u_edge_lane.u_priors.sum[8]$_DFF_P_/CLK`` (mean arrival 217.3 ps at SS, 159.2 ps at TT and
-127.2 ps at FF). The view ends with ``set_propagated_clock [all_clocks]``, because it times the routed block.
+not have. The view names instead a reference pin for each clock: the clock pin of the register whose early and late
+arrivals lie nearest, at the worst of SS, TT and FF, to those of the register that the helper picks at each corner
+alone. A comment gives the mean arrivals. For example, in revision B's functional view ``clk`` counts from
+``gen_lane[0].u_edge_lane.tag_edge[0][5]$_DFF_P_/CLK``, within 0.60 ps of the helper's pick at each corner (mean
+arrival 217.4 ps at SS, 159.2 ps at TT and 127.3 ps at FF). The view ends with ``set_propagated_clock [all_clocks]``, because it times the routed block.
 
 A view needs only the hand-off folder and the kit's Liberty of one corner, the cells in all three Vts and the two SRAM
 views. In OpenSTA, from any folder:
@@ -94,9 +95,9 @@ views. In OpenSTA, from any folder:
 
 ``make handoff`` loads each view so, at SS, TT and FF, and compares the worst setup and hold slack at every port with
 the slack that the mode's own constraints give on the routed layout, read as sign-off reads them. It fails when a view
-does not load cleanly or any port differs by more than 1 ps. The largest difference on the current layout is 0.87 ps
-(shift mode at SS), because one reference pin serves all three corners where sign-off takes the nearest register at
-each corner alone.
+does not load cleanly or any port differs by more than 1 ps. In the release build the largest differences are 0.82 ps
+(A), 0.70 ps (B) and 0.83 ps (C), because one reference pin serves all three corners where sign-off takes the nearest
+register at each corner alone.
 
 The drivers (``BUFx4_ASAP7_75t_R``) and loads in the views are those assumed for the block on its own. At the chip
 level the real drivers and loads replace them, and the Liberty views, which are written without the drivers, carry the

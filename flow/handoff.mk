@@ -30,7 +30,7 @@ $(LAYOUT_VIEWS): $(HANDOFF_DIR)/%: $(LAYOUT_DIR)/11_finish.odb
 
 # One SDC a mode, with the files that the mode sources folded in. Port budgets count from
 # the mean clock arrival, which a sign-off helper finds on the routed block. The view names
-# the register that the helper picks with every corner loaded, so it needs no helper.
+# a register that stands for the helper's pick at every corner, so it needs no helper.
 MODES := func shift
 SDC_CORNERS := SS TT FF
 SDC_HELPER := $(SIGNOFF_HELPER_DIR)/sdc.tcl

@@ -139,3 +139,23 @@ cells with taps, without macros. Each run has a short record beside this file.
      - 0
      - 9,140
      - eco_revisions.rst
+   * - revision C, new cells named as the netlist reader stores them
+     - 10
+     - ECO, GDS, sign-off parasitics, power, IR (PASS)
+     - +38.9
+     - 0
+     - +40.6 / +11.1
+     - 0
+     - 0
+     - 9,140
+     - eco_revisions.rst
+   * - release 1.0, revisions A / B / C
+     - 10
+     - sign-off and ``--release`` (PASS, all three)
+     - +111.3 / +52.6 / +52.6
+     - 0
+     - +37.6 / +10.7, +38.1 / +11.8, +37.5 / +11.0
+     - 0
+     - 0
+     - 9,088 / 9,098 / 9,140
+     - release_1.0.rst, worst_paths.rst, drc_windows.rst

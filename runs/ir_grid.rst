@@ -30,7 +30,7 @@ Result
 ------
 
 The third whole run (``signoff run signoff/ermine_swc.toml --record``, layout of commit 0f2125f) passed every check:
-``SIGNOFF PASS ermine_swc-base: 28 passed``. Excerpts are in signoff_base.txt.
+``SIGNOFF PASS ermine_swc-base: 28 passed``. That run's log excerpt was replaced by the release build's (signoff_release.txt).
 
 =============================== ===================== =====================
 figure                          stacks of three rows  narrow M8 straps

@@ -44,9 +44,10 @@ ermine_swc-eco2,die_area_um2,46837.5
 ermine_swc-eco2,eco_cells_changed,400
 ermine_swc-eco2,excepted_endpoints,490
 ermine_swc-eco2,exceptions,14
-ermine_swc-eco2,hold_slack_ns,0.010667
+ermine_swc-eco2,hold_slack_ns,0.01098
 ermine_swc-eco2,max_delays_ns,0.888
 ermine_swc-eco2,period_ns,0.888
+ermine_swc-eco2,power_mw,174.388
 ermine_swc-eco2,setup_slack_ns,0.052565
 ermine_swc-eco2,synth_cells,47949
 ermine_swc-eco2,timed_endpoints,48654
