@@ -11,55 +11,86 @@ corner, with about 47,000 cells and 20 SRAM macros, and a 32-bit APB port on its
 The floorplan picture (maps blue, banks green, crossbar outlined, cell density grey, pins by interface, no routing) is
 drawn by flow/picture.tcl and flow/picture.py in `make gds` from the routed base and reduced by `make doc_picture`.
 
-**Status: revisions A and B signed off, revision C not signed off.** A clean checkout of commit 19ae6c4 was built
-with `make signoff THREADS=8` (every stage to GDS, both ECOs, sign-off with `--record`). Results of that build:
+**Release 1.0: revisions A (base), B (ECO 1) and C (ECO 2) signed off.** A clean checkout of commit 61ac55e with an
+empty build/ was built with `make signoff THREADS=8`: every stage to GDS, both ECOs, the sign-off command on A, B and C
+in turn with `--record`, the project's own checks, equivalence and hand-off views of each revision. One of its 17 steps
+failed: revision B's shift-mode SDC view, 0.17 ps over the 1 ps bar. Commit c69bd8b fixed how the view's reference pin
+is chosen, and the hand-off steps of A, B and C passed when run again on the same build; a whole `make signoff` at
+c69bd8b was not run.
 
-| revision | sign-off verdict | setup SS / TT / FF (ps) | hold SS / TT / FF (ps) | ECO cells added / moved |
-|---|---|---|---|---|
-| A, base | `SIGNOFF PASS ermine_swc-base: 27 passed` | +111.3 / +244.8 / +277.7 | +37.6 / +20.2 / +10.7 | n/a |
-| B, ECO 1 | `SIGNOFF PASS ermine_swc-eco1: 28 passed` | +52.6 / +244.7 / +278.8 | +38.1 / +20.2 / +11.8 | 100 / 0 (0.15% of 66,422) |
-| C, ECO 2 | `SIGNOFF FAIL ermine_swc-eco2`: power, ir, parasitics | +52.6 / +244.3 / +277.6 | +36.0 / +19.9 / +10.7 | 400 / 0 (0.60% of 66,522) |
+```
+SIGNOFF PASS ermine_swc-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS ermine_swc-eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS ermine_swc-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+signoff: 16 steps passed, 1 failed          (61ac55e: eco1_handoff failed, shift view 1.17 ps at SS)
+PASS handoff, PASS eco1_handoff, PASS eco2_handoff   (c69bd8b, same build: views within 0.82, 0.70, 0.83 ps)
+```
 
-The base's run was killed for memory while the three ran side by side, and was run again alone on the same build;
-`make signoff` now runs them in turn. Revision C misses stand in signoff/pending: 42 nets whose pins the ECO changed
-have no or partial parasitics, and power and IR did not run because of it. Its equiv, rtl, frozen, bench, coverage,
-mutants, DRC, LVS and timing checks passed. The project's own checks were not rerun in that build after the revision C
-failure (the make run stopped in `eco2_checks`); scan shift and the four-state reset simulation passed on revision C's
-netlist before it. Release 1.0 is not declared, because revision C is not signed off. CI (`make test`) passed in a
-clean clone with an empty HOME: `ci: 6 passed, 0 failed` in 11 min 18 s. DRC ran on the tool's sampled windows only
-(98 of 486 per run). Figures touching the SRAMs are estimates (typical-only views).
+`signoff run --release` then passed on each configuration of that build:
 
-RTL freeze: commit 8232a91. After it an RTL change needs a reason from a report, a review or a failing test.
+```
+SIGNOFF PASS ermine_swc-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS ermine_swc-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS ermine_swc-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+runs/release_1.0.rst gives the verdict lines, the own checks, the DRC windows and each revision's hand-off folder with
+checksums; runs/signoff_release.txt holds excerpts of the three sign-off logs.
 
 ## Targets and results
 
-Figures below are from the earlier passing run of the base on commit 0f2125f unless the row names another source; the table above gives the release build. Every figure that touches an SRAM is an estimate,
-because the macros have only a typical timing view and placeholder power.
+Every figure below is from the release build (the table is written by flow/release_table.py from that build's
+reports, after the hand-off steps at c69bd8b). Figures that touch an SRAM are estimates: the macros have only a typical timing view and placeholder
+power. Revision B limits each gathered magnitude to 48 and revision C rounds, saturates and adds the `SATURATION`
+register (doc/interface.rst, Revisions B and C); the ECO rows are theirs.
 
-| target | goal | result |
-|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 0.888 ns, slack >= 0 | +111.3 ps |
-| hold at SS and FF | >= 0 | +37.6 ps (SS), +10.7 ps (FF) |
-| shift mode at 10 ns, setup and hold | >= 0 | +518.0 ps setup, +10.7 ps hold (FF) |
-| uncertainty setup / hold | 25 / 8 ps | as constrained, sdc check passes |
-| port budgets: readout 480 ps, decoder 320 / 350 ps, APB 4 ns | met | met (slack and sdc checks) |
-| throughput | a round every 256 cycles | 256 cycles (`FIGURE round_cycles`) |
-| round latency, uncontended | at most 270 cycles | 268 cycles (`FIGURE round_latency_cycles`) |
-| cells | about 50,000, at most 100,000 | 47,331 logic cells; 57,460 placed with buffers and taps |
-| utilization on the L at the start | 45% | 44.7% (floorplan report); 47.7% after routing |
-| die area of the L at 45% starting utilization | | 40,573 um2 (bounding box 265.25 x 176.58 um, 46,837 um2) |
-| pin sides | readout west, decoder on the notch, APB, reset, scan south | met (floorplan check) |
-| routing layers | signals M1 to M7, power M8 and M9 | met (routing check) |
-| SLVT share | at most 28% of cells | 0.61% (`make slvt_share`) |
-| clock skew and insertion, clk at SS | | 21.7 ps skew, 205.7 to 227.4 ps insertion (`make clock_tree`); 23.6 ps (sign-off) |
-| static IR drop per rail | 3% | 1.93% VDD, 1.38% VSS (estimate) |
-| power in the workload | | 174.3 mW, 139.4 mW of it the macros' placeholder and assumed figures (estimate) |
-| DRC, LVS, routing | clean | clean (DRC on two draws of 98 of the 486 windows, seeds default and 2) |
-| equivalence, crossings, gate-level bench | pass | pass |
-| scan shift through every chain | 12 chains | 12 of 12, 879 or 880 flops each (`make scan_shift`) |
-| no control output unknown after reset | | 7 of 7 (`make reset_sim`) |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches |
-| mutants | 85% overall, 70% control | 96.7%, 85% |
+<!-- Generated by flow/release_table.py from the release build of commit 61ac55e (make signoff), with its hand-off steps run again at c69bd8b. -->
+| target | goal | A, base | B, ECO 1 | C, ECO 2 |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS ermine_swc-base: 27 passed` | `SIGNOFF PASS ermine_swc-eco1: 28 passed` | `SIGNOFF PASS ermine_swc-eco2: 29 passed` |
+| setup at SS, func (clk 0.888 ns, 5% OCV) | >= 0 | +111.3 ps | +52.6 ps | +52.6 ps |
+| setup at TT / FF, func | >= 0 | +244.8 / +277.7 ps | +244.7 / +278.8 ps | +244.5 / +277.9 ps |
+| hold at SS / TT / FF, func | >= 0 | +37.6 / +20.2 / +10.7 ps | +38.1 / +20.2 / +11.8 ps | +37.5 / +20.1 / +11.0 ps |
+| shift mode: setup at SS, hold at FF | >= 0 | +518.0 / +10.7 ps | +518.0 / +11.8 ps | +518.0 / +11.0 ps |
+| gathered register to boxplus (setup, SS) | >= 0 | 208.0 ps | 52.6 ps | 52.6 ps |
+| quantizer (setup, SS) | >= 0 | 422.4 ps | 422.4 ps | 121.6 ps |
+| ECO cells added / moved / removed | at most 1% of the start | n/a | 100 / 0 / 0 (0.15% of 66,422) | 400 / 0 / 0 (0.60% of 66,522) |
+| throughput | a round every 256 cycles | 256 cycles | 256 cycles | 256 cycles |
+| round latency, uncontended | at most 270 cycles | 268 cycles | 268 cycles | 268 cycles |
+| cells: synthesis / placed | about 50,000, at most 100,000 | 47,357 / 57,460 | 47,439 / 57,560 | 47,949 / 57,960 |
+| die (bounding box of the L) | at most 46,840 um2 | 46,837.5 um2 | 46,837.5 um2 | 46,837.5 um2 |
+| utilization on the L (flow) | 45% at the start | 47.7 % | 47.8 % | 47.9 % |
+| SLVT share | at most 28% of cells | 0.61 % | 0.61 % | 0.61 % |
+| clock skew of clk at SS |  | 21.7 ps, insertion 205.7 to 227.4 ps (own); 23.6 ps (sign-off) | 21.7 ps, insertion 205.7 to 227.5 ps (own); 23.7 ps (sign-off) | 21.4 ps, insertion 206.3 to 227.7 ps (own); 23.3 ps (sign-off) |
+| static IR drop | at most 3% | 1.93% (estimate) | 1.93% (estimate) | 1.93% (estimate) |
+| power in the workload, TT |  | 174.294 mW (estimate) | 174.294 mW (estimate) | 174.388 mW (estimate) |
+| DRC violations / router violations | 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| scan shift through every chain | 12 chains | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS |
+| no control output unknown after reset |  | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS |
+| final netlist equal to its RTL (own job) | equivalent | PASS | PASS | PASS |
+| hand-off views and their checks | built and checked | PASS | PASS | PASS |
+| coverage: lines / branches | 90% | 100.0% / 99.3% | 100.0% / 99.3% | 100.0% / 99.4% |
+| mutants: all / control | 85% / 70% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% |
+
+## Open items
+
+- **DRC windows (finding F6).** The sign-off command runs the deck on a draw of 98 of the die's 486 windows of 10 um,
+  weighted towards windows with more layout. On A's final layout 14 draws covered 269 of the 486 windows; the 63 windows wholly in the
+  notch hold no layout and are never drawn, and 154 of the other 423 (mostly over the SRAM macros and along the top and
+  bottom edges) were not drawn. On B, 8 draws covered 46 of the 47 windows that hold an ECO 1 cell or rerouted wire; on
+  C, 16 draws covered 84 of the 107 windows of ECO 2 (most of the rest in the row where the ten-lane nets cross the
+  banks). Windows that an ECO left alone are the same as in the revision before. No draw found a violation. Record:
+  runs/drc_windows.rst.
+- **Release run at one commit.** The release build is of commit 61ac55e; its hand-off steps were run again at c69bd8b
+  after the SDC fix, on the same build. A whole `make signoff` at one commit that ends with every step passing was not
+  run (runs/release_1.0.rst).
+- **Notch pins (finding F3).** The decoder pins on the two notch edges stop 0.1 um inside the L, in the layout and in the
+  abstract; the abstract carries the L on its OVERLAP layer and the notch routing trial routes 42 of 42 sampled pins
+  across the notch. Drawing the pins to the edge was not tried in the layout. Record: runs/handoff_abstract.rst.
+- **ECO 1 margin.** The magnitude limit costs the gathered-register-to-boxplus stage 155 ps of its 208 ps in A; 52.6 ps
+  are left at SS in B and C (runs/worst_paths.rst).
+- **Estimates.** SRAM timing (typical views only), power (139 mW of the 174 mW are the macros' placeholder figures)
+  and static IR drop (ideal supplies at the M9 pins).
 
 ## Using the repository
 
@@ -68,16 +99,22 @@ and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The project's sy
 equivalence tools, their versions and which one runs each step are listed in tools/README.rst.
 
 - `make test` is what CI runs (through .ci/run): the sign-off command's lock, design, bench, coverage and mutant checks
-  on the RTL, the flow through detailed placement with the floorplan check and its failing case, equivalence of the
-  placed netlist with the RTL, and the sign-off command's early checks on the placed design.
-- `make gds` builds every stage to a routed, streamed layout in build/ermine_swc/, and `make handoff` writes the hand-off
-  views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) into build/ermine_swc/handoff/.
-  `make signoff` runs the sign-off command whole and then the project's own checks (`make checks`: scan shift through every chain, four-state reset, SLVT
-  share, clock tree, IR reading).
-- `LANES` (7 to 10, default 10) sets the number of edge lanes; `THREADS` pins the thread count.
+  on the RTL and on the patched copies of revisions B and C, the flow through detailed placement with the floorplan
+  check and its failing cases, equivalence of the placed netlist with the RTL, and the sign-off command's early checks
+  on the placed design.
+- `make gds` builds every stage to a routed, streamed layout in build/ermine_swc/; `make eco` builds revisions B and C
+  on it (build/ermine_swc_eco1/, build/ermine_swc_eco2/); `make handoff`, `make eco1_handoff` and `make eco2_handoff`
+  write and check each revision's hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC by
+  mode) into its handoff/ folder.
+- `make signoff` is the release run described above (about two and a half hours on 8 threads); each step runs even
+  when an earlier one fails, and the closing lines list every step and verdict.
+- `LANES` (7 to 10, default 10) sets the number of edge lanes; `THREADS` pins the thread count, which the layout stages
+  hash, so keep one value for a build.
 
 Stages rerun when the content of their inputs changes. build/ is not part of the repository.
 
+RTL freeze: commit 8232a91. After it an RTL change needs a reason from a report, a review or a failing test; revisions
+B and C change the RTL only through their patches in eco/.
 ## Layout of the repository
 
 | folder | contents |
@@ -92,4 +129,5 @@ Stages rerun when the content of their inputs changes. build/ is not part of the
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | doc/ | plan, interface specification, design review, integration notes |
 | runs/ | table and records of the runs |
+| eco/ | patches and change scripts of revisions B and C, and their make rules |
 | tests/cases/ | inputs that the own checks are shown to fail on |
