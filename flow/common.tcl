@@ -375,3 +375,32 @@ proc check_legal {when} {
     fail "placement is not legal $when"
   }
 }
+
+# Router DRC over the whole block, written to REPORT, then the macro, supply
+# and constraint checks. Returns the number of DRC violations.
+proc final_checks {report} {
+  file mkdir [file dirname $report]
+  drt::check_drc -output_file $report
+  set violations [regexp -all -line {^\s*violation type} [exec cat $report]]
+  check_macros
+  check_supplies
+  check_constrained
+  return $violations
+}
+
+# Final views: database, DEF and netlist, written before extraction drops
+# the router's patches from the database, then the extraction, read back for
+# each corner
+proc write_final_views {} {
+  set final_dir $::results_dir/final
+  file mkdir $final_dir
+  write_db $final_dir/$::design.odb
+  write_def $final_dir/$::design.def
+  write_verilog -remove_cells [concat $::filler_masters [list $::tap_master]] $final_dir/$::design.v
+  save_stage 11_finish
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $final_dir/$::design.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $final_dir/$::design.spef
+  }
+}

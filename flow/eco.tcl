@@ -534,18 +534,8 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {$start_count - $moved - $kept}]
 
-# Final views, before extraction drops the router's patches
-set final_dir $results_dir/final
-file mkdir $final_dir
-write_db $final_dir/$design.odb
-write_def $final_dir/$design.def
-write_verilog -remove_cells [concat $filler_masters [list $tap_master]] $final_dir/$design.v
-save_stage 11_finish
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final_dir/$design.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $final_dir/$design.spef
-}
+# Final views, and timing on their extraction
+write_final_views
 
 set lines [list "ECO $eco_name on $start_odb" \
   "cells in the start database (fill excluded, taps and macros included): $start_count" \

@@ -10,7 +10,7 @@ LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) RESULTS_DIR=$(
 # Netlist that CI proves equal to the RTL: the last one before the clock tree
 PLACE_NETLIST := $(LAYOUT_DIR)/8_detail_place.v
 
-.PHONY: floorplan macros pins pdn scan_swap global_place scan_stitch detail_place place cts route final gds
+.PHONY: floorplan macros pins pdn scan_swap global_place scan_stitch detail_place place cts route fill final gds
 .PHONY: floorplan_check floorplan_check_bad place_picture congestion_picture
 
 # $(call layout_stage,CHECKPOINT,SCRIPT,INPUT): the checkpoint is redone when the hash of the
@@ -39,7 +39,8 @@ $(eval $(call layout_stage,7_scan_stitch,scan_stitch,$(LAYOUT_DIR)/6_place.odb))
 $(eval $(call layout_stage,8_detail_place,detail_place,$(LAYOUT_DIR)/7_scan_stitch.odb))
 $(eval $(call layout_stage,9_cts,cts,$(LAYOUT_DIR)/8_detail_place.odb))
 $(eval $(call layout_stage,10_route,route,$(LAYOUT_DIR)/9_cts.odb))
-$(eval $(call layout_stage,11_finish,finish,$(LAYOUT_DIR)/10_route.odb))
+$(eval $(call layout_stage,11_fill,finish,$(LAYOUT_DIR)/10_route.odb))
+$(eval $(call layout_stage,11_finish,notch_pins,$(LAYOUT_DIR)/11_fill.odb))
 endif
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -56,6 +57,7 @@ cts: $(LAYOUT_DIR)/9_cts.odb
 	@cat $(LAYOUT_DIR)/reports/cts.rpt | sed -n '1,/^run time/p'
 route: $(LAYOUT_DIR)/10_route.odb
 	@cat $(LAYOUT_DIR)/reports/route.rpt
+fill: $(LAYOUT_DIR)/11_fill.odb
 final: $(LAYOUT_DIR)/11_finish.odb
 	@cat $(LAYOUT_DIR)/reports/final.rpt | sed -n '1,/^run time/p'
 
