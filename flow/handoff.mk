@@ -41,7 +41,7 @@ SDC_LAYOUT := $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef
 
 $(HANDOFF_WORK)/sdc_%.sha256: $(LAYOUT_DIR)/11_finish.odb FORCE
 	$(call stamp,$(SDC_LAYOUT) constraints/$*.sdc $(wildcard constraints/*.tcl) $(SDC_HELPER) \
-	  flow/handoff_sdc.tcl flow/handoff_arrivals.tcl $(FLOW_COMMON) $(SDC_LIBERTY),$(SDC_CORNERS))
+	  flow/handoff_sdc.tcl flow/handoff_arrivals.tcl flow/handoff_session.tcl $(FLOW_COMMON) $(SDC_LIBERTY),$(SDC_CORNERS))
 
 # Register clock arrivals of a mode, one session a corner, from which the view's reference pins are chosen
 ARRIVALS_DIR := $(HANDOFF_WORK)/arrivals
@@ -56,6 +56,10 @@ $(ARRIVALS_DIR)/%.done: $(HANDOFF_WORK)/sdc_%.sha256
 	    { grep -h '^FAIL' $(ARRIVALS_DIR)/$*_$$corner.log || tail -20 $(ARRIVALS_DIR)/$*_$$corner.log; exit 1; }; \
 	done
 	@touch $@
+
+# The stamps and the arrivals are kept, so that the sessions run again only
+# when their inputs change
+.SECONDARY: $(foreach mode,$(MODES),$(HANDOFF_WORK)/sdc_$(mode).sha256 $(ARRIVALS_DIR)/$(mode).done)
 
 $(SDC_VIEWS): $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/sdc_%.sha256 $(ARRIVALS_DIR)/%.done
 	$(call handoff_run,$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_CORNERS="$(SDC_CORNERS)" HANDOFF_HELPER=$(SDC_HELPER) \
@@ -121,6 +125,26 @@ $(HANDOFF_CHECK): $(HANDOFF_WORK)/check.sha256
 	  else cp $(HANDOFF_WORK)/check.log $@; fi; \
 	  exit $$status
 
+# The same check must reject the abstract of release 1.0, whose notch pins stop short of
+# the edge, read with this revision's timing views and DEF
+ABSTRACT_BAD_CASE := tests/cases/handoff_abstract_release_1.0.lef
+ABSTRACT_BAD_DIR := $(HANDOFF_WORK)/abstract_bad
+ABSTRACT_BAD := $(ABSTRACT_BAD_DIR)/rejected.txt
+
+$(ABSTRACT_BAD): $(ABSTRACT_BAD_CASE) $(HANDOFF_CHECK)
+	@rm -rf $(ABSTRACT_BAD_DIR); mkdir -p $(ABSTRACT_BAD_DIR)/views $(ABSTRACT_BAD_DIR)/work
+	@cp $(ABSTRACT_BAD_CASE) $(ABSTRACT_BAD_DIR)/views/$(DESIGN).lef
+	@for view in $(notdir $(TIMING_VIEWS)); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(ABSTRACT_BAD_DIR)/views/; done
+	@ln -s $(abspath $(HANDOFF_WORK))/technology.lef $(ABSTRACT_BAD_DIR)/work/
+	@HANDOFF_DIR=$(ABSTRACT_BAD_DIR)/views HANDOFF_WORK=$(ABSTRACT_BAD_DIR)/work HANDOFF_DEF=$(FINAL_DIR)/$(DESIGN).def \
+	  LANES=$(LANES) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_check.tcl > $(ABSTRACT_BAD_DIR)/check.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^FAIL .*notch pins reach the edge' $(ABSTRACT_BAD_DIR)/check.log; \
+	  if [ $$status -eq 0 ] || ! grep -qE '^FAIL .*notch pins reach the edge of the L, [0-9]+ stop short' $(ABSTRACT_BAD_DIR)/check.log; then \
+	    echo "FAIL the hand-off check did not reject $(ABSTRACT_BAD_CASE) for its notch pins"; exit 1; fi; \
+	  echo "PASS the hand-off check rejected $(ABSTRACT_BAD_CASE): its notch pins stop short of the edge" | tee $@
+
 # A sample of the notch pins routed through the abstract, across the notch, in openroad
 HANDOFF_ROUTE := $(HANDOFF_WORK)/route.rpt
 
@@ -143,7 +167,7 @@ $(HANDOFF_ROUTE): $(HANDOFF_WORK)/route.sha256
 SLACK_DIR := $(HANDOFF_WORK)/slack
 MODE_SLACKS := $(foreach mode,$(MODES),$(foreach corner,$(SDC_CORNERS),$(SLACK_DIR)/mode_$(mode)_$(corner).txt))
 VIEW_SLACKS := $(patsubst $(SLACK_DIR)/mode_%,$(SLACK_DIR)/view_%,$(MODE_SLACKS))
-SLACK_SCRIPTS := flow/handoff_slack.tcl flow/settings.tcl
+SLACK_SCRIPTS := flow/handoff_slack.tcl flow/handoff_session.tcl flow/settings.tcl
 stem_mode = $(word 1,$(subst _, ,$(1)))
 stem_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -184,14 +208,14 @@ $(HANDOFF_SDC_CHECK): $(MODE_SLACKS) $(VIEW_SLACKS) flow/handoff_sdc_compare.tcl
 	  exit $$status
 
 # Files of earlier hand-offs that are no view now are taken out of the folder
-handoff: $(HANDOFF_MANIFEST) $(HANDOFF_CHECK) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE)
+handoff: $(HANDOFF_MANIFEST) $(HANDOFF_CHECK) $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE)
 	@for file in $(HANDOFF_DIR)/*; do \
 	  case " $(notdir $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST) $(HANDOFF_WORK)) " in \
 	    *" $$(basename $$file) "*) ;; \
 	    *) echo "handoff: $$file is no view, removed"; rm -f $$file ;; \
 	  esac; \
 	done
-	@grep -hE '^(PASS|FAIL|NOTE|clock to|handoff_check|handoff_sdc)' $(HANDOFF_CHECK) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE)
+	@grep -hE '^(PASS|FAIL|NOTE|clock to|handoff_check|handoff_sdc)' $(HANDOFF_CHECK) $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE)
 
 # The comparison must reject each broken copy of the functional view in tests/cases: at SS,
 # against the layout's own table, it either reports a port group outside 1 ps or a view that

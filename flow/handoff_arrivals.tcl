@@ -4,33 +4,14 @@
 # the early and late arrival of every register clock pin, so that the SDC view can name one pin
 # that stands for the helper's pick at every corner.
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] handoff_session.tcl]
 
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set out_file $::env(HANDOFF_ARRIVALS)
 
-proc stop {message} {
-  puts "FAIL $message"
-  exit 1
-}
-
-foreach lib [concat [lmap lib $slow_libs {string map [list _SS_ _${corner}_] $lib}] $macro_libs] {
-  if {![file exists $lib]} {
-    stop "no $corner Liberty $lib"
-  }
-  read_liberty $lib
-}
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_def $results_dir/final/$design.def
-read_spef $results_dir/final/$design.spef
-set clock_tree_built 1
-source constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-read_spef $results_dir/final/$design.spef
+read_corner_liberty $corner
+read_mode_session $mode
 report_worst_slack -max -digits 2
 
 set output [open $out_file.new w]

@@ -40,7 +40,41 @@ while {[gets $def line] >= 0} {
     break
   }
 }
+# Pin shapes of the final DEF, by port: layer and rectangle
+set def_pins {}
+set pin_name ""
+set pin_layer ""
+set in_pins 0
+while {[gets $def line] >= 0} {
+  if {[regexp {^PINS } $line]} {
+    set in_pins 1
+    continue
+  }
+  if {!$in_pins} {
+    continue
+  }
+  if {[regexp {^END PINS} $line]} {
+    break
+  }
+  if {[regexp {^\s+- (\S+) \+ NET} $line -> name]} {
+    set pin_name $name
+    set pin_layer ""
+  } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer a b c d]} {
+    set pin_layer [list $layer $a $b $c $d]
+  } elseif {[regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient] && $pin_layer ne ""} {
+    if {$orient ne "N"} {
+      puts "FAIL pin $pin_name of $def_file is placed $orient, which this check does not read"
+      exit 1
+    }
+    lassign $pin_layer layer a b c d
+    dict lappend def_pins $pin_name [list $layer [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+  }
+}
 close $def
+if {[dict size $def_pins] == 0} {
+  puts "FAIL no pins read from $def_file"
+  exit 1
+}
 set width [tcl::mathfunc::max 0 {*}[lmap {x y} $outline {set x}]]
 set height [tcl::mathfunc::max 0 {*}[lmap {x y} $outline {set y}]]
 set inner_corners [lmap {x y} $outline {
@@ -78,6 +112,8 @@ set signal_pins {}
 set power_pins {}
 set pin_access {}
 set notch_at_edge 0
+set notch_short {}
+set notch_unlike {}
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
   if {[$mterm getSigType] in {POWER GROUND}} {
@@ -100,16 +136,23 @@ foreach mterm [$master getMTerms] {
         set access [list $x0 $y0 $notch_x $y1]
         if {$x1 == $notch_x} {
           incr notch_at_edge
+        } else {
+          lappend notch_short $name
         }
       } elseif {abs($y1 - $notch_y) <= $reach && $x0 >= $notch_x} {
         set side notch
         set access [list $x0 $y0 $x1 $notch_y]
         if {$y1 == $notch_y} {
           incr notch_at_edge
+        } else {
+          lappend notch_short $name
         }
       } else {
         set side interior
         set access {}
+      }
+      if {$side eq "notch" && (![dict exists $def_pins $name] || [list $layer $x0 $y0 $x1 $y1] ni [dict get $def_pins $name])} {
+        lappend notch_unlike $name
       }
       set expected [expr {[string match ro_* $name] ? "west" : ([string match dec_* $name] ? "notch" : "south")}]
       if {$side ne $expected} {
@@ -130,9 +173,11 @@ set south_pins [expr {2 + 2 + 3 + 16 + 32 + 32 + 2 + 1 + 12 + 12}]
 result [expr {[llength $misplaced] == 0}] "every pin on the side of its interface[expr {[llength $misplaced] ? ": [lrange $misplaced 0 9]" : ""}]"
 result [expr {[dict get $sides notch] == $decoder_pins && [dict get $sides west] == $readout_pins && [dict get $sides south] == $south_pins}] \
   "signal pins [llength $signal_pins]: [dict get $sides notch] decoder on the notch (expected $decoder_pins), [dict get $sides west] readout west ($readout_pins), [dict get $sides south] south ($south_pins)"
-if {$notch_at_edge < [dict get $sides notch]} {
-  puts "NOTE [expr {[dict get $sides notch] - $notch_at_edge}] of [dict get $sides notch] notch pins stop short of the edge of the L, as their metal does in the layout"
-}
+# Every notch pin reaches the edge of the L, as the DEF draws it
+result [expr {$notch_at_edge == $decoder_pins && [llength $notch_short] == 0}] \
+  "$notch_at_edge of $decoder_pins notch pins reach the edge of the L[expr {[llength $notch_short] ? ", [llength $notch_short] stop short of it, such as [lrange $notch_short 0 4]" : ""}]"
+result [expr {[dict get $sides notch] > 0 && [llength $notch_unlike] == 0}] \
+  "[expr {[dict get $sides notch] - [llength $notch_unlike]}] of [dict get $sides notch] notch pin shapes the same as the final DEF's[expr {[llength $notch_unlike] ? ", not [lrange $notch_unlike 0 4]" : ""}]"
 result [expr {"clk" in $signal_pins && "pclk" in $signal_pins}] "clock pins clk and pclk in the abstract"
 result [expr {[lsort $power_pins] eq {VDD VSS}}] "supply pins: [lsort $power_pins]"
 

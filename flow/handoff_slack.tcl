@@ -1,23 +1,13 @@
 # Worst setup and hold slack at each port of one mode and corner, under the mode's own constraints or its hand-off view
 
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] handoff_session.tcl]
 
 set source $::env(HANDOFF_SLACK_SOURCE)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set table_file $::env(HANDOFF_TABLE)
 
-proc stop {message} {
-  puts "FAIL $message"
-  exit 1
-}
-
-foreach lib [concat [lmap lib $slow_libs {string map [list _SS_ _${corner}_] $lib}] $macro_libs] {
-  if {![file exists $lib]} {
-    stop "no $corner Liberty $lib"
-  }
-  read_liberty $lib
-}
+read_corner_liberty $corner
 
 if {$source eq "view"} {
   # The hand-off folder alone: netlist, this mode's view and the extraction.
@@ -48,20 +38,8 @@ if {$source eq "view"} {
   }
   read_spef $handoff_dir/$design.spef
 } elseif {$source eq "mode"} {
-  # The routed layout as sign-off reads it: the mode's constraints with the
-  # clock arrival helper, and the extraction before and after them, because
-  # the helper's arrival query keeps the nets' reduced models from before
-  # the loads
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  read_def $results_dir/final/$design.def
-  read_spef $results_dir/final/$design.spef
-  set clock_tree_built 1
-  source constraints/$mode.sdc
-  set_propagated_clock [all_clocks]
-  read_spef $results_dir/final/$design.spef
+  # The routed layout as sign-off reads it
+  read_mode_session $mode
 } else {
   stop "HANDOFF_SLACK_SOURCE is $source, not view or mode"
 }
