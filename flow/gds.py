@@ -68,7 +68,12 @@ def main(argv):
     if orphans:
         print(f"error: cells outside {args.top}, such as {orphans[0]}")
         return 1
-    final.write(args.out)
+    # Without the structures' date records, so that a DEF streamed again
+    # gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    final.write(args.out, save_options)
 
     boxes = sorted({cell.name for cell in final.each_cell() if cell.is_empty()})
     print(f"wrote {args.out}: {final.cells()} cells, black boxes {', '.join(boxes) or 'none'}")
