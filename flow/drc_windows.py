@@ -2,7 +2,11 @@
 """Counts the distinct 10 um windows that sign-off's DRC check ran on, over one or more sign-off runs.
 
 With --eco START.def FINAL.def it also finds the windows that hold a cell that the ECO added or a
-wire of a net whose routing it changed, and counts how many of those the runs drew.
+wire of a net whose routing it changed, and counts how many of those the runs drew. With --pins
+FINAL.def it finds the windows that hold a pin on one of the notch's two edges (with --eco, only
+those that the ECO changed as well), and counts how many of those the runs drew. With --same-gds
+START.gds FINAL.gds as well, a window counts as changed only where the two streams' merged shapes
+differ on some layer inside it (an XOR), since a rerouted net can keep the same metal.
 """
 
 import argparse
@@ -112,11 +116,75 @@ def eco_windows(start_path, final_path, lef_paths):
     return windows, len(added), len(changed), columns * rows
 
 
+def notch_pin_windows(def_path):
+    """Windows (column, row) that hold a pin within 1 um of the notch's inner edges, and the pin count."""
+    with open(def_path) as handle:
+        text = handle.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = [int(value) for value in re.search(r"^DIEAREA (.*);", text, re.M).group(1).replace("(", " ").replace(")", " ").split()]
+    xs, ys = die[0::2], die[1::2]
+    box = (min(xs), min(ys), max(xs), max(ys))
+    inner = [(x, y) for x, y in zip(xs, ys) if box[0] < x < box[2] and box[1] < y < box[3]]
+    if len(inner) != 1:
+        raise ValueError(f"{def_path}: no L-shaped DIEAREA")
+    notch_x, notch_y = inner[0]
+    width, height = (box[2] - box[0]) / units, (box[3] - box[1]) / units
+    columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
+    section = text[text.index("\nPINS "):text.index("\nEND PINS")]
+    pattern = re.compile(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N")
+    windows = set()
+    pins = 0
+    for match in pattern.finditer(section):
+        a, b, c, d, x, y = (int(value) for value in match.groups())
+        x0, y0, x1, y1 = x + a, y + b, x + c, y + d
+        near_vertical = abs(x1 - notch_x) <= units and y0 >= notch_y
+        near_horizontal = abs(y1 - notch_y) <= units and x0 >= notch_x
+        if not (near_vertical or near_horizontal):
+            continue
+        pins += 1
+        first_column, last_column = int(x0 / units // (width / columns)), int(min(x1 / units, width - 1e-6) // (width / columns))
+        first_row, last_row = int(y0 / units // (height / rows)), int(min(y1 / units, height - 1e-6) // (height / rows))
+        windows |= {(column, row) for column in range(first_column, last_column + 1) for row in range(first_row, last_row + 1)}
+    if pins == 0:
+        raise ValueError(f"{def_path}: no pin on the notch's edges")
+    return windows, pins, columns * rows
+
+
+def differing_windows(start_gds, final_gds, windows, columns, rows):
+    """Those of the windows (column, row) in which the two GDS files' merged shapes differ on a layer."""
+    layouts = []
+    for path in (start_gds, final_gds):
+        layout = db.Layout()
+        layout.read(path)
+        layouts.append(layout)
+    tops = [layout.top_cell() for layout in layouts]
+    die = tops[0].dbbox()
+    width, height = die.width() / columns, die.height() / rows
+    keys = sorted({(info.layer, info.datatype) for layout in layouts for info in layout.layer_infos()})
+    differ = set()
+    for column, row in sorted(windows):
+        box = db.DBox(die.left + column * width, die.bottom + row * height,
+                      die.left + (column + 1) * width, die.bottom + (row + 1) * height)
+        for layer, datatype in keys:
+            regions = []
+            for layout, top in zip(layouts, tops):
+                index = layout.find_layer(layer, datatype)
+                region = db.Region() if index is None else db.Region(top.begin_shapes_rec_touching(index, box.to_itype(layout.dbu)))
+                regions.append(region & db.Region(box.to_itype(layout.dbu)))
+            if not (regions[0] ^ regions[1]).is_empty():
+                differ.add((column, row))
+                break
+    return differ
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off run folders, each with drc/window*.gds")
     parser.add_argument("--eco", nargs=2, metavar=("START_DEF", "FINAL_DEF"),
                         help="count the windows of the cells that an ECO added and the nets whose routing it changed")
+    parser.add_argument("--pins", metavar="FINAL_DEF", help="count the windows that hold a notch pin")
+    parser.add_argument("--same-gds", nargs=2, metavar=("START_GDS", "FINAL_GDS"),
+                        help="with --pins: count a window as changed only where the two streams differ in it")
     parser.add_argument("--lef", nargs="*", default=[], help="cell LEF files, for the added cells' sizes")
     args = parser.parse_args()
 
@@ -132,6 +200,7 @@ def main():
         union |= windows
         print(f"{run}: {len(paths)} windows, {len(windows)} distinct")
     print(f"distinct windows over {len(args.runs)} runs: {len(union)} of {total}")
+    windows = None
     if args.eco:
         windows, added, changed, eco_total = eco_windows(*args.eco, args.lef)
         if eco_total != total:
@@ -140,6 +209,26 @@ def main():
         missing = sorted(windows - union)
         print(f"ECO windows: {len(windows)} hold one of {added} added cells or a wire of {changed} nets routed again; "
               f"{len(windows) - len(missing)} of them drawn, {len(missing)} not")
+        if missing:
+            print("not drawn: " + " ".join(f"{column},{row}" for column, row in missing))
+    if args.pins:
+        pin_windows, pins, pin_total = notch_pin_windows(args.pins)
+        if pin_total != total:
+            print(f"FAIL the DEF gives {pin_total} windows, the runs {total}")
+            return 1
+        what = "notch pin windows"
+        if windows is not None:
+            pin_windows &= windows
+            what = "notch pin windows that the ECO changed"
+        if args.same_gds:
+            units, die, _, _ = read_def(args.pins)
+            columns = math.ceil((die[2] - die[0]) / units / WINDOW_UM)
+            rows = math.ceil((die[3] - die[1]) / units / WINDOW_UM)
+            pin_windows = differing_windows(*args.same_gds, pin_windows, columns, rows)
+            what = f"notch pin windows in which {os.path.basename(args.same_gds[1])} differs from the start's stream"
+        missing = sorted(pin_windows - union)
+        print(f"{what}: {len(pin_windows)} hold one of {pins} notch pins; {len(pin_windows) - len(missing)} of them drawn, "
+              f"{len(missing)} not")
         if missing:
             print("not drawn: " + " ".join(f"{column},{row}" for column, row in missing))
     return 0
