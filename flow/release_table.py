@@ -134,6 +134,9 @@ def main():
              each(lambda r: step("final_equiv" if r.rev == "base" else f"{r.rev}_equiv"))),
             ("hand-off views and their checks", "built and checked",
              each(lambda r: step("handoff" if r.rev == "base" else f"{r.rev}_handoff"))),
+            ("notch pins reaching the edge of the L (abstract); trial wires on their metal", "every pin",
+             each(lambda r: find(r"^PASS (\d+ of \d+) notch pins reach the edge", f"{r.layout}/handoff/work/check.rpt") + "; "
+                  + find(r"^PASS (\d+ of \d+) wires land on the layout's own pin metal", f"{r.layout}/handoff/work/route.rpt"))),
             ("coverage: lines / branches", "90%",
              each(lambda r: f"{r.figure('lines_percent'):.1f}% / {r.figure('branches_percent'):.1f}%")),
             ("mutants: all / control", "85% / 70%",
