@@ -151,3 +151,18 @@ $(FINAL_PICTURE): $(LAYOUT_DIR)/11_finish.odb $(PICTURE_SCRIPTS)
 	$(call floorplan_picture,$(FINAL_DIR)/$(DESIGN).def,final_picture)
 
 gds: $(GDS_FILE) $(FINAL_PICTURE)
+
+# Trial of the notch pins drawn to the edge before routing, with the floorplan's notch objects as
+# they are, without the placement blockages, without the per-layer obstructions flush with the
+# L's edges and without any per-layer obstruction (flow/notch_trial.tcl).
+# It reads the clock-tree database and writes only into its own folder.
+NOTCH_TRIAL_DIR := $(LAYOUT_DIR)/notch_trial
+.PHONY: notch_trial
+notch_trial: $(LAYOUT_DIR)/9_cts.odb
+	@for variant in keep no_blockages no_flush_obstructions no_obstructions; do \
+	  mkdir -p $(NOTCH_TRIAL_DIR)/$$variant; \
+	  $(LAYOUT_ENV) TRIAL_VARIANT=$$variant TRIAL_DIR=$(NOTCH_TRIAL_DIR)/$$variant $(PNR) flow/notch_trial.tcl \
+	    > $(NOTCH_TRIAL_DIR)/$$variant/trial.log 2>&1 || \
+	    { grep -h 'FLOW ERROR' $(NOTCH_TRIAL_DIR)/$$variant/trial.log || tail -20 $(NOTCH_TRIAL_DIR)/$$variant/trial.log; exit 1; }; \
+	  grep -h '^TRIAL' $(NOTCH_TRIAL_DIR)/$$variant/trial.log; \
+	done
