@@ -120,8 +120,8 @@ change what is seen at the ports, are below.
    * - F3
      - The LEF abstract is a rectangle, so a chip-level placer sees the notch as part of the block; notch pins stop 0.1 um inside the edge.
      - medium
-     - The abstract carries the L as a polygon on the OVERLAP layer. The pins stay 0.1 um inside: drawn to the edge in the abstract alone, the notch routing trial's wires stopped 68 nm short of the layout's metal, and moving them in the layout was not tried.
-     - ``make handoff`` (abstract read back, notch routing trial); runs/handoff_abstract.rst
+     - The abstract carries the L as a polygon on the OVERLAP layer. The notch pins reach the edge of the L in the layout, the GDS and the abstract: a stage after routing and fill draws each pin's last 0.1 um (the floorplan command's flush obstruction over the notch had kept them back), and the abstract's pin shapes are the layout's.
+     - ``make handoff`` (651 of 651 notch pins at the edge, pin shapes as in the final DEF, release 1.0's abstract rejected, routing trial 42 of 42 wires on the layout's metal); ``make notch_trial``; sign-off's frozen, drc and lvs checks; runs/handoff_abstract.rst, runs/release_1.1.rst, runs/drc_windows.rst
    * - F4
      - The README picture shows only wires, so banks, maps and the crossbar cannot be told apart.
      - low

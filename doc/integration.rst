@@ -42,17 +42,22 @@ Outline and supplies
 Pins on the notch edges
 -----------------------
 
-The pins on the notch's two inner edges stop 0.1 um inside the L. The block's router treats everything beyond the
-outline as an obstruction, so a pin that touched the edge would have broken its spacing rules there. The abstract draws
-each pin as its metal stands in the layout and leaves a channel open from the pin to the edge (the pin's width plus the
-wide-metal spacing on either side). The decoder's wires therefore run 0.1 um into the block's outline to meet them. In
-the routing trial of the hand-off, which routes every sixteenth notch pin across the notch, each wire overlapped its
-pin's metal by 0.06 um, with no DRC violation.
+The pins on the notch's two inner edges reach the edge of the L: x = 176.688 um on the vertical edge (M6) and
+y = 105.840 um on the horizontal one (M5), each 0.4 um long and of its layer's width, at the places and in the order
+of the pin order below. The layout draws each pin's metal to the edge, and the abstract's pin shapes are the layout's,
+so a wire that meets a pin anywhere on its shape lands on the block's metal. The abstract leaves a channel open from
+each pin into the notch (the pin's width plus the wide-metal spacing on either side), and the notch itself is free.
 
-We also tried an abstract in which these pins were drawn out to the edge. It routed just as cleanly, but every wire
-stopped on the drawn-out part, 0.07 um short of the metal, so the merged layout would have been open. Pins that reach
-the edge need that metal in the layout itself. The routing trial therefore checks that each wire lands on the metal
-that the layout has.
+The pins are placed 0.1 um inside the L and routed there, and a stage after detailed routing and fill draws their
+last 0.1 um (flow/notch_pins.tcl). The floorplan command covers the notch, which lies outside the L-shaped die, with
+an obstruction on every layer whose edges lie on the L's edges, so a pin at the edge would touch it and the block's
+router would report a short and an end-of-line spacing violation at every such pin. The stage adds each pin's metal
+as a special wire of its net over the whole pin shape, and on M5 and M6 moves the obstruction 0.2 um back from the
+edge that holds that layer's pins, so that a later routing of the block (an ECO) finds no conflict at the pins and
+the notch still closed. Only metal changes in that stage; cells, placement and the router's wires stay as they were.
+
+In the routing trial of the hand-off, which routes every sixteenth notch pin across the notch to the ports of a small
+top, each of the 42 wires lands on its pin's metal as the layout has it, with no DRC violation.
 
 Clocks and resets
 -----------------
@@ -106,7 +111,7 @@ block's timing arcs.
 Pin order
 ---------
 
-The pins are placed by interface. Positions are the pin centres in um.
+The pins are placed by interface. Positions along an edge are the pin centres in um; across it, the notch pins' extent.
 
 .. list-table::
    :header-rows: 1
@@ -120,11 +125,11 @@ The pins are placed by interface. Positions are the pin centres in um.
      - Readout lane 0 at the north. Each lane ``g`` from south to north: ``ro_index[5g..5g+4]``,
        ``ro_llr[8g..8g+7]``, ``ro_valid[g]``, beside its crossbar tile. Lane 0 spans y = 156.49 to 172.72 and
        lane 7 y = 3.90 to 20.08, at a lane pitch of 21.8 um. ``ro_close`` at y = 88.28.
-   * - notch, vertical inner edge (x = 176.44)
+   * - notch, vertical inner edge (x = 176.288 to 176.688)
      - M6
      - From the inner corner going north: ``dec_ren`` (y = 108.94), ``dec_raddr[0..6]`` (109.14 to 110.35), then
        ``dec_rdata[0..319]`` ascending (lanes 0 to 4, 110.54 to 173.46).
-   * - notch, horizontal inner edge (y = 105.59)
+   * - notch, horizontal inner edge (y = 105.440 to 105.840)
      - M5
      - From the inner corner going east: ``dec_round_done`` (x = 180.20), ``dec_round_slot[0..1]`` (181.21, 182.17),
        then ``dec_rdata[320..639]`` ascending (lanes 5 to 9, 194.46 to 262.19), each lane above its bank.

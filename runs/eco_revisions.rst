@@ -121,3 +121,24 @@ same workload, now limited at the ports, changes the data downstream: the cells 
 mostly in the edge lanes (named lane cells -28.8 uW, unnamed gates -26.1 uW, repair buffers -11.1 uW, banks -5.6 uW)
 against +12.8 uW in the gathered registers, whose next state the limit now drives. The total moved by +0.35 uW, which
 the three decimals of the recorded figure do not show.
+
+B and C on the base with the notch pins at the edge
+---------------------------------------------------
+
+From release 1.1 the base's final database has every notch pin drawn to the edge of the L (flow/notch_pins.tcl), and
+B and C were built again on it with their configurations and change scripts as they were. In the release build of
+that release and in the development build of the same commit, whose final DEFs are byte for byte the same:
+
+.. code-block:: text
+
+   B: cells added: 100, moved: 0, removed: 0, together 0.15 % of the start; nets routed again: 220; router DRC violations: 0
+   C: cells added: 400, moved: 0, removed: 0, together 0.60 % of the start; nets routed again: 622; router DRC violations: 0
+
+The counts of cells are those of release 1.0. One thing differs in B: its detailed routing, which the stage runs over
+the whole block, also took the wire of each of the 651 notch nets out to the new end of its pin, 0.1 um further. The
+final DEFs of A and B differ in 877 nets' routing (226 of them the ECO's own and 651 the notch nets), against 226 in
+release 1.0. Each such wire now ends on the special wire that the notch-pin stage drew over the whole pin, so the
+metal is the same: the merged shapes of A's and B's GDS are the same on every layer in all 16 windows of 10 um that
+hold a notch pin (``flow/drc_windows.py --same-gds``; the same comparison finds all 16 different between A and the
+stream of A's database before the notch-pin stage). C's routing changes no notch net again (649 nets differ from B);
+one of the 16 windows, column 18 row 10 at the inner corner, holds ECO 2 wiring and differs from A's there.

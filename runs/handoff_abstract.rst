@@ -1,5 +1,5 @@
 Hand-off abstract and SDC views
-==============================
+===============================
 
 Both runs are on the routed base layout at ten lanes and change only the hand-off, not the layout.
 
@@ -106,3 +106,51 @@ The hand-off check notes the setback rather than failing on it:
 Pins that reach the edge need their last 0.1 um of metal in the layout, for example added to each notch pin after
 detailed routing, where the block's router no longer sees it. That has not been tried, and neither DRC nor LVS has
 been run on such a layout.
+
+Notch pins drawn to the edge
+----------------------------
+
+The pin metal was later drawn to the edge in the layout itself, by a stage after fill (flow/notch_pins.tcl); the
+abstract is written from that layout, so its pin shapes are the layout's. Why the pins had stood back was found by
+``make notch_trial`` (flow/notch_trial.tcl), which routes the base's clock-tree database with the 651 notch pins
+drawn out to the edge, once with the notch as the floorplan leaves it and once each without one kind of its objects:
+
+.. code-block:: text
+
+   TRIAL keep: 651 notch pins drawn to the edge, 0 notch objects removed; 1302 violations at the notch pins (651 Lef58SpacingEndOfLine, 651 Short), 1302 in all
+   TRIAL no_blockages: 651 notch pins drawn to the edge, 2 notch objects removed; 1302 violations at the notch pins (651 Lef58SpacingEndOfLine, 651 Short), 1302 in all
+   TRIAL no_flush_obstructions: 651 notch pins drawn to the edge, 30 notch objects removed; 0 violations at the notch pins (none), 0 in all
+   TRIAL no_obstructions: 651 notch pins drawn to the edge, 40 notch objects removed; 0 violations at the notch pins (none), 0 in all
+
+Each violation pair of the first two lines lies at one pin's end, against an obstruction whose edge is the L's edge.
+The placement blockages are not the cause, nor are the per-layer obstructions that flow/floorplan.tcl adds 0.2 um into
+the notch (they stay in the third trial). The floorplan command itself, given the L as a polygon die, covers the notch
+with a placement blockage and with an obstruction on each of the technology's 30 layers, flush with the L's edges; a
+pin that touches that obstruction breaks the router's rules. The router keeps no spacing of its own to the die's edge:
+without those obstructions the pins at the edge routed with no violation. The new stage therefore draws each pin's
+last 0.1 um after routing and fill, as a pin shape and as a special wire of its net over the whole pin, and on M5 and
+M6 cuts the flush obstruction back from the edge that holds that layer's pins to the 0.2 um one, so that the ECO
+stages route the block again without a conflict at the pins. Results on revision A in the release build:
+
+.. code-block:: text
+
+   notch pins drawn to the edge: 651
+   router DRC violations: 0
+   PASS 651 of 651 notch pins reach the edge of the L
+   PASS 651 of 651 notch pin shapes the same as the final DEF's
+   PASS 878 pins open to their edge, 0 blocked
+   PASS 42 of 42 wires land on the layout's own pin metal
+   PASS 21 pins of the horizontal notch edge and 21 of the vertical one routed across the notch, 0 unrouted, 0 DRC violations
+
+The hand-off check now fails on a notch pin that stops short of the edge or whose shape is not the final DEF's. Run
+on the abstract of release 1.0 (tests/cases/handoff_abstract_release_1.0.lef) with the new layout's DEF and views, as
+``make handoff`` does each time, it fails on both:
+
+.. code-block:: text
+
+   FAIL 0 of 651 notch pins reach the edge of the L, 651 stop short of it, such as {dec_raddr[0]} ...
+   FAIL 0 of 651 notch pin shapes the same as the final DEF's, not {dec_raddr[0]} ...
+   PASS the hand-off check rejected tests/cases/handoff_abstract_release_1.0.lef: its notch pins stop short of the edge
+
+In the GDS the pin of ``dec_ren`` now has metal on M6 (60/0) from x = 176.288 to 176.688 um, and its pin shape
+(60/251) covers the same box; in release 1.0 the metal ended at 176.588 um.
