@@ -159,3 +159,23 @@ cells with taps, without macros. Each run has a short record beside this file.
      - 0
      - 9,088 / 9,098 / 9,140
      - release_1.0.rst, worst_paths.rst, drc_windows.rst
+   * - notch pins at the edge, routing trial (``make notch_trial``): floorplan objects kept / no placement blockages / no flush obstructions / no notch obstructions
+     - 10
+     - detailed route of the clock-tree database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,302 / 1,302 / 0 / 0
+     - n/a
+     - handoff_abstract.rst
+   * - release 1.1, revisions A / B / C (notch pins drawn to the edge after fill)
+     - 10
+     - sign-off and ``--release`` (PASS, all three)
+     - +111.3 / +52.7 / +52.7
+     - 0
+     - +37.6 / +10.7, +35.7 / +11.6, +36.2 / +10.9
+     - 0
+     - 0
+     - 9,088 / 9,098 / 9,140
+     - release_1.1.rst, worst_paths.rst, drc_windows.rst, eco_revisions.rst

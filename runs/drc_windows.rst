@@ -51,3 +51,54 @@ before it, since the stage locks every start cell and only reroutes the nets cou
 those windows of B and C as well.
 
 The windows not drawn were not checked by any other means; the README does not claim the whole die.
+
+Release 1.1: the windows of the notch pins
+------------------------------------------
+
+In release 1.1 the notch pins reach the edge of the L, so the 16 windows of 10 um that hold a notch pin (column 17,
+rows 11 to 17, on the vertical edge; row 10, columns 18 to 26, on the horizontal one) hold new metal. Draws were
+added until each of them had been drawn on A's new layout (final DEF 895ef832..., GDS e7736a12...; the release build
+of 1a34af2 and the development build of the same commit give both files byte for byte). Seeds were taken in turn; a
+draw that held no notch pin window not yet drawn was stopped once its windows had been cut, and only whole runs are
+counted below. ``flow/drc_windows.py --pins`` counts the windows that hold a notch pin:
+
+=========  ==========================================================================================================
+revision   draws on the release 1.1 layout, each passing drc
+=========  ==========================================================================================================
+A, base    11: the default draw of the release build's recorded run, of its ``--release`` run (the same windows) and
+           of a development run on the same two files; seeds 101, 110, 151, 152, 157, 161, 301 and 302
+B, ECO 1   2: the default draw of the recorded run and of the ``--release`` run (the same windows)
+C, ECO 2   2: the default draw of the recorded run and of the ``--release`` run (the same windows)
+=========  ==========================================================================================================
+
+Seeds stopped after their draw, for want of a new notch pin window: 102 to 109, 153 to 156 and 158 to 160 on A, and
+301 to 303 on C.
+
+.. code-block:: text
+
+   == A (11 runs)
+   distinct windows over 11 runs: 258 of 486
+   notch pin windows: 16 hold one of 651 notch pins; 16 of them drawn, 0 not
+   == B (2 runs), --eco A.def B.def --pins B.def --same-gds A.gds B.gds
+   distinct windows over 2 runs: 98 of 486
+   ECO windows: 90 hold one of 100 added cells or a wire of 877 nets routed again; 42 of them drawn, 48 not
+   notch pin windows in which ermine_swc.gds differs from the start's stream: 0 hold one of 651 notch pins; 0 of them drawn, 0 not
+   == C (2 runs), --eco A.def C.def --pins C.def --same-gds A.gds C.gds
+   distinct windows over 2 runs: 98 of 486
+   ECO windows: 154 hold one of 500 added cells or a wire of 1526 nets routed again; 50 of them drawn, 104 not
+   notch pin windows in which ermine_swc.gds differs from the start's stream: 1 hold one of 651 notch pins; 1 of them drawn, 0 not
+   == C against B, --eco B.def C.def
+   ECO windows: 99 hold one of 400 added cells or a wire of 649 nets routed again; 25 of them drawn, 74 not
+   == A against the stream of its filled database (release 1.0's layout), --pins A.def --same-gds FILL.gds A.gds
+   notch pin windows in which ermine_swc.gds differs from the start's stream: 16 hold one of 651 notch pins  (drawn counts omitted: no run of that stream)
+
+B and C: where their layout differs from A's in a notch pin window, those windows needed draws of their own.
+``flow/drc_windows.py --same-gds`` compares the merged shapes of two streams, layer by layer, in each of those windows:
+B's GDS is the same as A's in all 16 (B's router moved the notch nets' wire ends onto the pin metal that A's stage had
+drawn, runs/eco_revisions.rst), and C's differs from A's in one, column 18 row 10 at the inner corner, where ECO 2's
+wiring runs. That window was drawn on C's own layout. The same comparison finds all 16 windows different between A and
+the stream of A's filled database before the notch-pin stage (release 1.0's layout), so it does see a change of the
+pins' metal.
+
+The windows of the ECOs' own cells and wires were drawn only by the default draws of B and C in this release; the
+further draws of release 1.0 were on the layouts before the notch pins changed. F6 stays open for the rest of the die.

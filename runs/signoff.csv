@@ -11,7 +11,7 @@ ermine_swc-base,exceptions,14
 ermine_swc-base,hold_slack_ns,0.010658
 ermine_swc-base,max_delays_ns,0.888
 ermine_swc-base,period_ns,0.888
-ermine_swc-base,power_mw,174.294
+ermine_swc-base,power_mw,174.295
 ermine_swc-base,setup_slack_ns,0.111254
 ermine_swc-base,synth_cells,47357
 ermine_swc-base,timed_endpoints,48614
@@ -26,14 +26,14 @@ ermine_swc-eco1,die_area_um2,46837.5
 ermine_swc-eco1,eco_cells_changed,100
 ermine_swc-eco1,excepted_endpoints,490
 ermine_swc-eco1,exceptions,14
-ermine_swc-eco1,hold_slack_ns,0.011753
+ermine_swc-eco1,hold_slack_ns,0.011603
 ermine_swc-eco1,max_delays_ns,0.888
 ermine_swc-eco1,period_ns,0.888
 ermine_swc-eco1,power_mw,174.294
-ermine_swc-eco1,setup_slack_ns,0.052567
+ermine_swc-eco1,setup_slack_ns,0.052704
 ermine_swc-eco1,synth_cells,47439
 ermine_swc-eco1,timed_endpoints,48614
-ermine_swc-eco1,wire_length_um,544405
+ermine_swc-eco1,wire_length_um,544465
 ermine_swc-eco2,bench_round_cycles,256
 ermine_swc-eco2,bench_round_latency_cycles,268
 ermine_swc-eco2,bench_workload_end_ns,72472
@@ -44,11 +44,11 @@ ermine_swc-eco2,die_area_um2,46837.5
 ermine_swc-eco2,eco_cells_changed,400
 ermine_swc-eco2,excepted_endpoints,490
 ermine_swc-eco2,exceptions,14
-ermine_swc-eco2,hold_slack_ns,0.01098
+ermine_swc-eco2,hold_slack_ns,0.010938
 ermine_swc-eco2,max_delays_ns,0.888
 ermine_swc-eco2,period_ns,0.888
-ermine_swc-eco2,power_mw,174.388
-ermine_swc-eco2,setup_slack_ns,0.052565
+ermine_swc-eco2,power_mw,174.386
+ermine_swc-eco2,setup_slack_ns,0.052741
 ermine_swc-eco2,synth_cells,47949
 ermine_swc-eco2,timed_endpoints,48654
-ermine_swc-eco2,wire_length_um,549585
+ermine_swc-eco2,wire_length_um,549639
