@@ -20,7 +20,8 @@ set_design_rules -same_polarity
 
 # Design and constraints
 read_rtl -top $top -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
-read_sdc -read_dir $::env(SIGNOFF_HELPER_DIR) $::env(SDC_FILE)
+# A level's SDC sources the block's from constraints/
+read_sdc -read_dir $::env(SIGNOFF_HELPER_DIR) -read_dir constraints $::env(SDC_FILE)
 
 # Clock gates instantiated in the RTL stay, also where an enable turns out constant
 set_dont_touch [get_cells -hierarchical *u_icg]
@@ -33,9 +34,14 @@ set_timing_derate -late 1.05
 
 # Netlist and the constraints it was built with
 write_netlist $out_dir/$top.v
+# A level's SDC sources the block's, so the block's mode files come along, each under its own path
 file mkdir $out_dir/constraints
-foreach file [concat $::env(SDC_FILE) [glob [file dirname $::env(SDC_FILE)]/*.tcl]] {
-    file copy -force $file $out_dir/constraints/
+set constraint_files [concat $::env(SDC_FILE) [glob -nocomplain constraints/*.sdc constraints/*.tcl \
+    [file dirname $::env(SDC_FILE)]/*.tcl]]
+foreach file [lsort -unique $constraint_files] {
+    set copy [file join $out_dir [string trimleft [file dirname $file] /] [file tail $file]]
+    file mkdir [file dirname $copy]
+    file copy -force $file $copy
 }
 
 # Reports

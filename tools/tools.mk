@@ -27,6 +27,8 @@ define synthesize
 	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SYNTH_SDC) SIGNOFF_HELPER_DIR=$(SIGNOFF_HELPER_DIR) \
 	LIBERTY_FILES="$(LIBERTY_FILES)" LEF_FILES="$(LEF_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@! grep -h 'SDC-002\|no path is timed' $(SYNTH_DIR)/synth.log || \
+	  { echo "synthesis: constraints not read in full, see $(SYNTH_DIR)/synth.log"; rm -f $(SYNTH_NETLIST); exit 1; }
 	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/summary.txt
 endef
