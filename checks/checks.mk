@@ -135,7 +135,7 @@ slvt_share_bad:
 CLOCK_TREE_RUN = openroad -no_init -no_splash -exit checks/clock_tree.tcl
 define clock_tree_run
 	@mkdir -p $(3)
-	@CLOCK_DEF=$(1) CLOCK_SPEF=$(2) THREADS=$(THREADS) $(CLOCK_TREE_RUN) > $(3)/clock_tree.log 2>&1; status=$$?; \
+	@CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(MODE_SDC_DIR)/func.sdc THREADS=$(THREADS) $(CLOCK_TREE_RUN) > $(3)/clock_tree.log 2>&1; status=$$?; \
 	  $(call judge,clock_tree,$(3)/clock_tree.log,$$status,$(4),design|clk |pclk |  (registers|macro pins|all sinks|port registers))
 endef
 

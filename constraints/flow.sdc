@@ -1,7 +1,8 @@
 # Functional mode with scan_en left free, for the layout stages (ps, fF)
+source [file join [file dirname [info script]] period.tcl]
 
-# Core clock, 1.126 GHz
-create_clock -name clk -period 888 [get_ports clk]
+# Core clock, $core_ghz GHz
+create_clock -name clk -period $core_period [get_ports clk]
 
 # APB clock, asynchronous to clk
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -25,9 +26,9 @@ set_output_delay {*}$core_clock 0 [get_ports scan_out*]
 
 # Reset inputs reach only their synchronizer, and scan_en and scan_in can also reach pclk registers.
 # One core period bounds all of them in either clock, which is tighter than the 4 ns shift budget.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n presetn scan_en scan_in*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn scan_en scan_in*}]
 # Last flop of each chain to its scan output, bounded like the scan inputs
-set_max_delay 888 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 
 # Scan chains between the clocks
 # A lockup latch hands a chain from one clock's registers to the other's. The clocks only run in phase
@@ -35,7 +36,7 @@ set_max_delay 888 -ignore_clock_latency -to [get_ports scan_out*]
 # stitches the chains, so before that there is nothing to constrain.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs]} {
-    set_max_delay 888 -ignore_clock_latency -through $lockup_outputs
+    set_max_delay $core_period -ignore_clock_latency -through $lockup_outputs
     # The latch opens half a cycle after the edge that launches into it, which is the hop's hold margin
     set_false_path -hold -through $lockup_outputs
 }

@@ -1,4 +1,5 @@
 # Scan shift mode, scan_en high (ps, fF)
+source [file join [file dirname [info script]] period.tcl]
 
 # Both clocks at the 100 MHz shift rate, in phase
 create_clock -name clk -period 10000 [get_ports clk]

@@ -60,6 +60,7 @@ puts $report [format "clk at SS, late: %d SRAM clock pins from %.1f to %.1f ps" 
 close $report
 report_clock_skew -digits 1 >> $tree_report
 set register_skew [expr {[tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]}]
+set clock_skew_limit [expr {round($clock_skew_share * [get_property [get_clocks clk] period])}]
 if {$register_skew > $clock_skew_limit} {
   fail [format "registers of clk arrive %.1f ps apart, over the limit of %.1f ps" $register_skew $clock_skew_limit]
 }

@@ -2,10 +2,14 @@
 
 LAYOUT_DIR := $(BUILD)
 FLOW_SDC ?= constraints/flow.sdc
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
-FLOW_CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.tcl)
+# A level's own layout settings, sourced after flow/settings.tcl (none for revisions A, B and C)
+LEVEL_SETTINGS ?=
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(LEVEL_SETTINGS)
+# A level's flow SDC sets its core period and sources the block's
+FLOW_CONSTRAINTS := $(FLOW_SDC) $(filter-out $(FLOW_SDC),constraints/flow.sdc) $(wildcard constraints/*.tcl)
 LAYOUT_SETTINGS := $(PNR_VERSION) THREADS=$(THREADS)
-LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(THREADS)
+LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
+  LEVEL_SETTINGS=$(LEVEL_SETTINGS) MODE_SDC_DIR=$(MODE_SDC_DIR)
 
 # Netlist that CI proves equal to the RTL: the last one before the clock tree
 PLACE_NETLIST := $(LAYOUT_DIR)/8_detail_place.v

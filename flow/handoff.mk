@@ -40,7 +40,7 @@ SDC_LIBERTY := $(foreach corner,$(SDC_CORNERS),$(foreach vt,RVT LVT SLVT,$(forea
 SDC_LAYOUT := $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef
 
 $(HANDOFF_WORK)/sdc_%.sha256: $(LAYOUT_DIR)/11_finish.odb FORCE
-	$(call stamp,$(SDC_LAYOUT) constraints/$*.sdc $(wildcard constraints/*.tcl) $(SDC_HELPER) \
+	$(call stamp,$(SDC_LAYOUT) $(sort $(MODE_SDC_DIR)/$*.sdc constraints/$*.sdc) $(wildcard constraints/*.tcl) $(SDC_HELPER) \
 	  flow/handoff_sdc.tcl flow/handoff_arrivals.tcl flow/handoff_session.tcl $(FLOW_COMMON) $(SDC_LIBERTY),$(SDC_CORNERS))
 
 # Register clock arrivals of a mode, one session a corner, from which the view's reference pins are chosen
@@ -77,15 +77,16 @@ $(ABSTRACT_VIEW): $(HANDOFF_WORK)/abstract.sha256
 # Timing views, one session a corner. Their constraints are the functional mode's with
 # the set_driving_cell lines taken out, generated into the work folder.
 TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
-VIEW_SOURCES := constraints/func.sdc $(wildcard constraints/*.tcl)
+VIEW_SOURCES := $(sort $(MODE_SDC_DIR)/func.sdc constraints/func.sdc) $(wildcard constraints/*.tcl)
 VIEW_SDC_DIR := $(HANDOFF_WORK)/constraints
-VIEW_SDC := $(VIEW_SDC_DIR)/func.sdc
+VIEW_SDC := $(VIEW_SDC_DIR)/$(patsubst constraints/%,%,$(MODE_SDC_DIR)/func.sdc)
 VIEW_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(foreach vt,RVT LVT SLVT,$(foreach group,$(CELL_GROUPS), \
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_2*.lib*)))) $(MACRO_LIBS)
 
 $(VIEW_SDC): $(VIEW_SOURCES)
 	@mkdir -p $(VIEW_SDC_DIR)
-	@for file in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEW_SDC_DIR)/$$(basename $$file); done
+	@for file in $^; do mkdir -p $(VIEW_SDC_DIR)/$$(dirname $${file#constraints/}); \
+	  sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEW_SDC_DIR)/$${file#constraints/}; done
 
 $(HANDOFF_WORK)/timing.sha256: $(LAYOUT_DIR)/11_finish.odb FORCE
 	$(call stamp,$(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef flow/handoff.tcl $(FLOW_COMMON) \
@@ -182,7 +183,7 @@ define slack_run
 endef
 
 $(SLACK_DIR)/mode.sha256: $(LAYOUT_DIR)/11_finish.odb FORCE
-	$(call stamp,$(SDC_LAYOUT) $(addsuffix .sdc,$(addprefix constraints/,$(MODES))) $(wildcard constraints/*.tcl) \
+	$(call stamp,$(SDC_LAYOUT) $(sort $(foreach mode,$(MODES),$(MODE_SDC_DIR)/$(mode).sdc constraints/$(mode).sdc)) $(wildcard constraints/*.tcl) \
 	  $(SDC_HELPER) $(SLACK_SCRIPTS) $(SDC_LIBERTY),$(SDC_CORNERS))
 
 $(SLACK_DIR)/view.sha256: $(SDC_VIEWS) $(LAYOUT_VIEWS) FORCE

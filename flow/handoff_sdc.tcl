@@ -7,7 +7,7 @@ set corners $::env(HANDOFF_CORNERS)
 set handoff_dir $::env(HANDOFF_DIR)
 set helper_file [file normalize $::env(HANDOFF_HELPER)]
 set arrivals_dir $::env(HANDOFF_ARRIVALS_DIR)
-set mode_sdc constraints/$mode.sdc
+set mode_sdc [file join $mode_sdc_dir $mode.sdc]
 file mkdir $handoff_dir
 
 # Every corner that sign-off times, loaded together for the mean arrivals
@@ -130,6 +130,17 @@ proc view_lines {file} {
       lappend lines "" {*}[view_lines [file join [file dirname $file] $name]] ""
       continue
     }
+    # The core period's file and a level's setting of it are carried as the values that they give
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] ([^][]+)\]\s*$} $line -> parts]} {
+      if {[file tail [lindex $parts end]] ne "period.tcl"} {
+        lappend lines "" {*}[view_lines [file join [file dirname $file] {*}$parts]] ""
+      }
+      continue
+    }
+    if {[regexp {^\s*set\s+core_period\s+[0-9.]+\s*$} $line]} {
+      continue
+    }
+    set line [string map [list {$core_period} $::core_period {$core_ghz} $::core_ghz] $line]
     if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced]} {
       if {[file normalize $sourced] ne $helper_file} {
         fail "$file sources $sourced, which the view cannot carry"

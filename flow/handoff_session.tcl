@@ -31,7 +31,7 @@ proc read_mode_session {mode} {
   read_def $::results_dir/final/$::design.def
   read_spef $::results_dir/final/$::design.spef
   set ::clock_tree_built 1
-  uplevel #0 [list source constraints/$mode.sdc]
+  uplevel #0 [list source [file join $::mode_sdc_dir $mode.sdc]]
   set_propagated_clock [all_clocks]
   read_spef $::results_dir/final/$::design.spef
 }

@@ -5,6 +5,8 @@ set design ermine_swc
 set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/ermine_swc"}]
 set netlist_file [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$results_dir/synth/ermine_swc.v"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
+# The level's mode constraints (func.sdc, shift.sdc): the block's own unless a level names its folder
+set mode_sdc_dir [expr {[info exists ::env(MODE_SDC_DIR)] ? $::env(MODE_SDC_DIR) : "constraints"}]
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Platform
@@ -120,10 +122,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 
-# Register skew is held to 5% of the period, the spread that sign-off
-# allows port registers around the mean arrival. SRAM clock pins, each
-# behind its own gate, may lie a little further from that mean.
-set clock_skew_limit 44
+# Register skew is held to 5% of the core period (44 ps at 888 ps), the
+# spread that sign-off allows port registers around the mean arrival; the
+# clock-tree stage takes the period from the constraints. SRAM clock pins,
+# each behind its own gate, may lie a little further from that mean.
+set clock_skew_share 0.05
 set macro_clock_offset 50
 
 # Repair after the tree and at global route (ps). Sign-off read the hold
@@ -139,4 +142,10 @@ set route_gate_wns -20
 set filler_masters {}
 foreach vt {R L SL} {
   lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# A level's own settings (LEVEL_SETTINGS, such as flow/ermine_swc_1250.tcl for
+# the 1.25 GHz speed grade) come last and change only what they name
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
 }

@@ -81,7 +81,7 @@ proc report_group {title from to delay} {
   puts $::out [string trim $report]
 }
 
-read_sdc constraints/$mode.sdc
+read_sdc [file join $mode_sdc_dir $mode.sdc]
 set_propagated_clock [all_clocks]
 if {$corner eq "SS"} {
   # The block's worst path first, whichever clock and group it falls in:
