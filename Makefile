@@ -53,10 +53,16 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Mode constraints of the level being built: the block's own, or a level's folder of mode SDCs that
+# set its core period and source the block's. The scripts read it from the environment.
+MODE_SDC_DIR ?= constraints
+export MODE_SDC_DIR LEVEL_SETTINGS
+
 # Synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-SYNTH_SDC := constraints/func.sdc
-SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) $(wildcard constraints/*.tcl) tools/synth.tcl $(LIBERTY_FILES) $(LEF_FILES)
+SYNTH_SDC ?= $(MODE_SDC_DIR)/func.sdc
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) $(filter-out $(SYNTH_SDC),constraints/func.sdc) $(wildcard constraints/*.tcl) \
+  tools/synth.tcl $(LIBERTY_FILES) $(LEF_FILES)
 SYNTH_SETTINGS := $(DESIGN) LANES=$(LANES) $(SYNTH_SDC) $(DONT_USE_CELLS) $(SYNTH_VERSION)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -72,6 +78,7 @@ synth: $(SYNTH_NETLIST)
 -include checks/checks.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include flow/grade.mk
 
 # Equivalence of the RTL with NETLIST, by default the synthesis netlist
 NETLIST ?= $(SYNTH_NETLIST)
@@ -96,7 +103,7 @@ equiv: $(EQUIV_DIR)/equivalent
 
 # What CI runs on every landing. Each step runs even when an earlier one fails, and the
 # closing line counts them.
-CI_STEPS := ci_function ci_eco_function place floorplan_check_bad ci_equiv ci_early
+CI_STEPS := ci_function ci_eco_function ci_grade_function place floorplan_check_bad ci_equiv ci_early
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test $(CI_STEPS)
@@ -123,6 +130,10 @@ ci_eco_function: $(foreach rev,$(ECO_REVS),$(rev)_src)
 	done; \
 	exit $$status
 
+# Lock, design and bench of the 1.25 GHz speed grade, on its own design description (clk at 0.800 ns)
+ci_grade_function: grade_src
+	signoff run signoff/$(GRADE).toml --only lock,design,bench --out build/signoff/ci_grade -j $(THREADS)
+
 # The placed netlist, proved equal to the RTL
 ci_equiv: place
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST)
@@ -131,30 +142,50 @@ ci_equiv: place
 ci_early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def --out build/signoff/ci_early -j $(THREADS)
 
-# Release run of revisions A, B and C: every stage to GDS, both ECOs, the sign-off command on
-# each revision in turn with --record, the project's own checks on each, the equivalence of each
-# final netlist with its RTL, and the hand-off views of each with their checks. Every step runs
-# even when an earlier one fails, and the closing lines give each step's outcome and each
-# sign-off verdict. The sign-off runs go one at a time, because three side by side needed more
-# than the machine's 47 GB of memory.
+# Release run of revisions A, B and C and of the 1.25 GHz speed grade. First every stage to GDS,
+# both ECOs and the grade's layout. Then two lanes side by side: the sign-off command on each
+# configuration in turn with --record, and beside it the equivalence of each final netlist with
+# its RTL and the hand-off views of each with their checks. Last the project's own checks on each
+# (their IR check reads the sign-off report), the worst paths, the excerpt and the table. Every
+# step runs even when an earlier one fails, and the closing lines give each step's outcome and
+# each sign-off verdict. Sign-off runs go one at a time, because three side by side needed more
+# than the machine's 47 GB of memory; the hand-off lane's timing sessions take a few GB beside one.
 REVISIONS := base $(ECO_REVS)
 SIGNOFF_RUNS := $(addprefix signoff_,$(REVISIONS))
-RELEASE_STEPS := gds eco $(SIGNOFF_RUNS) checks $(addsuffix _checks,$(ECO_REVS)) \
-  final_equiv $(addsuffix _equiv,$(ECO_REVS)) handoff $(addsuffix _handoff,$(ECO_REVS)) worst_paths_all signoff_excerpt release_table
+SIGNOFF_LOGS := $(foreach rev,$(REVISIONS),build/signoff/$(DESIGN)-$(rev).log) build/signoff/$(GRADE).log
+RELEASE_FIRST := gds eco grade
+RELEASE_SIGNOFF_LANE := $(SIGNOFF_RUNS) signoff_grade
+RELEASE_VIEW_LANE := final_equiv $(addsuffix _equiv,$(ECO_REVS)) grade_equiv handoff $(addsuffix _handoff,$(ECO_REVS)) grade_handoff
+RELEASE_LAST := checks $(addsuffix _checks,$(ECO_REVS)) grade_checks worst_paths_all signoff_excerpt release_table
+RELEASE_STEPS := $(RELEASE_FIRST) $(RELEASE_SIGNOFF_LANE) $(RELEASE_VIEW_LANE) $(RELEASE_LAST)
 signoff_config = signoff/$(DESIGN)$(if $(filter base,$(1)),,_$(1)).toml
+LANES_DIR := build/signoff/lanes
 
 .PHONY: signoff final_equiv $(SIGNOFF_RUNS)
 signoff:
-	@mkdir -p build/signoff; rm -f build/signoff/steps.txt; failed=0; \
-	for step in $(RELEASE_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then outcome=PASS; else outcome=FAIL; failed=$$((failed + 1)); fi; \
-	  echo "$$outcome $$step" >> build/signoff/steps.txt; \
-	done; \
+	@mkdir -p $(LANES_DIR); rm -f build/signoff/steps.txt $(LANES_DIR)/*; \
+	run_steps() { \
+	  lane=$$1; shift; \
+	  for step in "$$@"; do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then outcome=PASS; else outcome=FAIL; fi; \
+	    echo "$$outcome $$step" >> $(LANES_DIR)/$$lane.txt; \
+	  done; \
+	}; \
+	run_steps first $(RELEASE_FIRST); \
+	echo "== lanes: sign-off ($(LANES_DIR)/signoff.log) and views ($(LANES_DIR)/views.log), side by side"; \
+	run_steps signoff $(RELEASE_SIGNOFF_LANE) > $(LANES_DIR)/signoff.log 2>&1 & \
+	run_steps views $(RELEASE_VIEW_LANE) > $(LANES_DIR)/views.log 2>&1 & \
+	wait; \
+	cat $(LANES_DIR)/signoff.log $(LANES_DIR)/views.log; \
+	run_steps last $(RELEASE_LAST); \
+	for lane in first signoff views last; do cat $(LANES_DIR)/$$lane.txt; done > build/signoff/steps.txt; \
+	failed=$$(grep -c -v '^PASS ' build/signoff/steps.txt); \
+	missing=$$(( $(words $(RELEASE_STEPS)) - $$(wc -l < build/signoff/steps.txt) )); \
 	echo "== release run"; cat build/signoff/steps.txt; \
-	for rev in $(REVISIONS); do tail -1 build/signoff/$(DESIGN)-$$rev.log 2>/dev/null || echo "no sign-off log of $$rev"; done; \
-	echo "signoff: $$(( $(words $(RELEASE_STEPS)) - failed )) steps passed, $$failed failed"; \
-	test $$failed -eq 0
+	for log in $(SIGNOFF_LOGS); do tail -1 $$log 2>/dev/null || echo "no sign-off log $$log"; done; \
+	echo "signoff: $$(( $(words $(RELEASE_STEPS)) - failed - missing )) steps passed, $$((failed + missing)) failed"; \
+	test $$failed -eq 0 && test $$missing -eq 0
 
 # One revision's sign-off run, recorded into runs/signoff.csv
 $(SIGNOFF_RUNS): signoff_%:
@@ -189,34 +220,36 @@ doc_picture: $(BUILD)/final/$(DESIGN).png $(BUILD)/congestion_corner.png
 	convert $(BUILD)/final/$(DESIGN).png -colors 64 -define png:exclude-chunks=date,time PNG8:doc/images/$(DESIGN).png
 	convert $(BUILD)/congestion_corner.png -colors 64 -define png:exclude-chunks=date,time PNG8:doc/images/congestion_corner.png
 
-# Worst paths of every revision's sign-off run, and their short record (build/signoff/worst_paths.rst,
-# which runs/worst_paths.rst is a copy of)
+# Worst paths of every revision's and the grade's sign-off run, and their short record
+# (build/signoff/worst_paths.rst, which runs/worst_paths.rst is a copy of)
 REVISION_LABELS := base=A eco1=B eco2=C
+WORST_PATHS_RUNS = $(foreach rev,$(REVISIONS),build/signoff/$(DESIGN)-$(rev)) $(GRADE_SIGNOFF)
 .PHONY: worst_paths_all
 worst_paths_all:
-	@status=0; for rev in $(REVISIONS); do \
-	  echo "worst paths of $$rev"; \
-	  $(MAKE) --no-print-directory worst_paths WORST_PATHS_RUN=build/signoff/$(DESIGN)-$$rev || status=1; \
+	@status=0; for run in $(WORST_PATHS_RUNS); do \
+	  echo "worst paths of $$run"; \
+	  $(MAKE) --no-print-directory worst_paths WORST_PATHS_RUN=$$run \
+	    $$(case $$run in *$(GRADE)) echo MODE_SDC_DIR=$(GRADE_SDC_DIR) LEVEL_SETTINGS=$(GRADE_SETTINGS);; esac) || status=1; \
 	done; \
 	[ $$status -eq 0 ] && python3 flow/worst_paths_excerpt.py \
 	  $(foreach pair,$(REVISION_LABELS),--run $(word 2,$(subst =, ,$(pair)))=build/signoff/$(DESIGN)-$(word 1,$(subst =, ,$(pair)))) \
+	  --run $(GRADE)=$(GRADE_SIGNOFF) \
 	  --build "the build of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" --out build/signoff/worst_paths.rst
 
-# Short excerpt of the three sign-off logs: every check's verdict line, the notes that qualify a
+# Short excerpt of the four sign-off logs: every check's verdict line, the notes that qualify a
 # result, the figures and the verdict (build/signoff/signoff_excerpt.txt)
 .PHONY: signoff_excerpt
 signoff_excerpt:
 	@{ echo "Generated by make signoff_excerpt: lines of the sign-off logs of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
 	  echo "selected with grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures:)|^ +(note|fail|error)'."; \
-	  for rev in $(REVISIONS); do \
-	    log=build/signoff/$(DESIGN)-$$rev.log; \
+	  for log in $(SIGNOFF_LOGS); do \
 	    echo; echo "== $$log ($$(head -1 $$log 2>/dev/null))"; \
-	    grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures:)|^ +(note|fail|error)' $$log 2>/dev/null || echo "no sign-off log of $$rev"; \
+	    grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures:)|^ +(note|fail|error)' $$log 2>/dev/null || echo "no sign-off log $$log"; \
 	  done; } > build/signoff/signoff_excerpt.txt; \
-	for rev in $(REVISIONS); do grep -q '^SIGNOFF' build/signoff/$(DESIGN)-$$rev.log 2>/dev/null || exit 1; done; \
+	for log in $(SIGNOFF_LOGS); do grep -q '^SIGNOFF' $$log 2>/dev/null || exit 1; done; \
 	echo "signoff_excerpt: build/signoff/signoff_excerpt.txt"
 
-# Targets against the measured figures of A, B and C (build/signoff/release_table.md), from the
+# Targets against the measured figures of A, B, C and the grade (build/signoff/release_table.md), from the
 # reports of this build and the outcome of the steps before it
 .PHONY: release_table
 release_table:

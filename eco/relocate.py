@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes a revision's design.json, with RTL, bench and model read from its patched copy."""
+"""Writes a revision's or a level's design.json, with RTL, bench and model read from its patched copy
+and, for a level with its own clock, that clock's period."""
 
 import argparse
 import json
@@ -10,6 +11,9 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period and target in ns, for a level with its own clock")
+    parser.add_argument("--sdc", action="append", default=[], help="the level's mode SDC, for the flow entry")
     args = parser.parse_args()
 
     with open(args.design) as source:
@@ -21,6 +25,15 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
+
+    for setting in args.clock:
+        port, period = setting.split("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1:
+            raise SystemExit(f"relocate: no clock {port} in {args.design}")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
 
     with open(args.out, "w") as target:
         json.dump(design, target, indent=2)

@@ -94,7 +94,7 @@ def main():
              "Worst slack of each datapath group in ps; the first row is the worst path of the whole block. The "
              "ECOs changed two stages: gathered register to boxplus (revision B's magnitude limit) and the quantizer "
              "(revision C's rounding and saturation).", ""]
-    header = ["group"] + [f"revision {label}" for label, _ in runs]
+    header = ["group"] + [f"revision {label}" if len(label) == 1 else label for label, _ in runs]
     rows = [[title] + [setups[label][index][1] for label, _ in runs] for index, title in enumerate(titles)]
     lines += table(header, rows)
     lines += ["", "Start and end of each worst setup path:", "", ".. code-block:: text", ""]

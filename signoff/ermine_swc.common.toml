@@ -1,4 +1,5 @@
-# Macros, modes, inserted scan, crossings and power, shared by revisions A, B and C
+# Macros, inserted scan, crossings and power, shared by revisions A, B and C and the 1.25 GHz speed grade.
+# Each level names its own modes.
 
 [[macro]]
 name = "fakeram_256x64"
@@ -11,14 +12,6 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Scan is stitched by the layout flow
 [[inserted]]

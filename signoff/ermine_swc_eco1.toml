@@ -1,4 +1,4 @@
-include = ["signoff/ermine_swc.limits.toml", "signoff/ermine_swc.common.toml"]
+include = ["signoff/ermine_swc.limits.toml", "signoff/ermine_swc.common.toml", "signoff/ermine_swc.modes.toml"]
 name = "ermine_swc-eco1"
 design = "build/ermine_swc_eco1/src/design.json"
 
