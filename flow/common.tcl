@@ -95,6 +95,64 @@ proc l_outline {} {
   return [dict create width $width height $height notch_x $notch_x notch_y $notch_y]
 }
 
+# The notch in database units: its inner corner (nx, ny), the L's far corner
+# (wx, hy), and the pins stage's setback of the notch pins from the edges
+proc notch_box {} {
+  set outline [l_outline]
+  return [dict create nx [to_dbu [dict get $outline notch_x]] ny [to_dbu [dict get $outline notch_y]] \
+    wx [to_dbu [dict get $outline width]] hy [to_dbu [dict get $outline height]] \
+    setback [to_dbu $::notch_pin_setback]]
+}
+
+# Every pin that the pins stage put on a notch edge, 0.1 um inside the L,
+# drawn out to the edge: a new pin shape and, with metal set, a special wire
+# of its net over the whole pin shape. Returns the pins drawn, the decoder
+# ports, and the decoder pins found elsewhere.
+proc draw_notch_pins {metal} {
+  set block [ord::get_db_block]
+  set notch [notch_box]
+  dict with notch {}
+  set drawn 0
+  set decoder_ports 0
+  set stray {}
+  foreach bterm [$block getBTerms] {
+    if {[string match dec_* [$bterm getName]]} {
+      incr decoder_ports
+    }
+    foreach bpin [$bterm getBPins] {
+      set boxes [$bpin getBoxes]
+      if {[llength $boxes] != 1} {
+        continue
+      }
+      set box [lindex $boxes 0]
+      set layer [$box getTechLayer]
+      set layer_name [$layer getName]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      if {$layer_name eq $::notch_vertical_pin_layer && $x1 == $nx - $setback && $y0 >= $ny} {
+        set x1 $nx
+      } elseif {$layer_name eq $::notch_horizontal_pin_layer && $y1 == $ny - $setback && $x0 >= $nx} {
+        set y1 $ny
+      } else {
+        if {[string match dec_* [$bterm getName]]} {
+          lappend stray [$bterm getName]
+        }
+        continue
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+      $pin setPlacementStatus $status
+      if {$metal} {
+        set wire [odb::dbSWire_create [$bterm getNet] ROUTED]
+        odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 NONE
+      }
+      incr drawn
+    }
+  }
+  return [list $drawn $decoder_ports $stray]
+}
+
 # Cells, taps and macros over the core of the L, in percent
 proc l_utilization {} {
   set outline [l_outline]

@@ -23,12 +23,8 @@ open_stage $results_dir/11_fill.odb 1 {ss ff}
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set outline [l_outline]
-set nx [to_dbu [dict get $outline notch_x]]
-set ny [to_dbu [dict get $outline notch_y]]
-set wx [to_dbu [dict get $outline width]]
-set hy [to_dbu [dict get $outline height]]
-set setback [to_dbu $notch_pin_setback]
+set notch [notch_box]
+dict with notch {}
 set gap [to_dbu 0.2]
 
 # The floorplan's obstruction over the notch on each pin layer, replaced by
@@ -62,42 +58,7 @@ foreach {layer_name pinned_edge} $pin_layers {
 }
 
 # Each notch pin, drawn from its place to the edge, with its metal
-set drawn 0
-set decoder_ports 0
-set stray {}
-foreach bterm [$block getBTerms] {
-  if {[string match dec_* [$bterm getName]]} {
-    incr decoder_ports
-  }
-  foreach bpin [$bterm getBPins] {
-    set boxes [$bpin getBoxes]
-    if {[llength $boxes] != 1} {
-      continue
-    }
-    set box [lindex $boxes 0]
-    set layer [$box getTechLayer]
-    set layer_name [$layer getName]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    if {$layer_name eq $notch_vertical_pin_layer && $x1 == $nx - $setback && $y0 >= $ny} {
-      set x1 $nx
-    } elseif {$layer_name eq $notch_horizontal_pin_layer && $y1 == $ny - $setback && $x0 >= $nx} {
-      set y1 $ny
-    } else {
-      if {[string match dec_* [$bterm getName]]} {
-        lappend stray [$bterm getName]
-      }
-      continue
-    }
-    set status [$bpin getPlacementStatus]
-    odb::dbBPin_destroy $bpin
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
-    $pin setPlacementStatus $status
-    set wire [odb::dbSWire_create [$bterm getNet] ROUTED]
-    odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 NONE
-    incr drawn
-  }
-}
+lassign [draw_notch_pins 1] drawn decoder_ports stray
 if {[llength $stray] > 0} {
   fail "[llength $stray] decoder pin(s) not where the pins stage puts them, such as [lindex $stray 0]"
 }

@@ -22,40 +22,16 @@ file mkdir $trial_dir
 set clock_tree_built 1
 open_stage $results_dir/9_cts.odb 1 {ss ff}
 set block [ord::get_db_block]
-set outline [l_outline]
-set nx [to_dbu [dict get $outline notch_x]]
-set ny [to_dbu [dict get $outline notch_y]]
-set wx [to_dbu [dict get $outline width]]
-set hy [to_dbu [dict get $outline height]]
-set setback [to_dbu $notch_pin_setback]
+set notch [notch_box]
+dict with notch {}
 
 proc in_notch_box {box} {
   global nx ny wx hy
   return [expr {[$box xMin] >= $nx && [$box yMin] >= $ny && [$box xMax] <= $wx && [$box yMax] <= $hy}]
 }
 
-# Every notch pin drawn out to the edge
-set drawn 0
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    set box [lindex [$bpin getBoxes] 0]
-    set layer [$box getTechLayer]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    if {[$layer getName] eq $notch_vertical_pin_layer && $x1 == $nx - $setback && $y0 >= $ny} {
-      set x1 $nx
-    } elseif {[$layer getName] eq $notch_horizontal_pin_layer && $y1 == $ny - $setback && $x0 >= $nx} {
-      set y1 $ny
-    } else {
-      continue
-    }
-    set status [$bpin getPlacementStatus]
-    odb::dbBPin_destroy $bpin
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
-    $pin setPlacementStatus $status
-    incr drawn
-  }
-}
+# Every notch pin drawn out to the edge, pin shapes only
+set drawn [lindex [draw_notch_pins 0] 0]
 
 set removed 0
 if {$variant eq "no_blockages"} {
