@@ -40,13 +40,21 @@ set_propagated_clock [all_clocks]
 
 # The mode's files in one, with the arrival helper's answers written out
 set references {}
+set offsets {}
 
 # The reference pin of a clock: of the register clock pins, the one whose early and late arrivals
 # lie nearest, at the worst corner, to those of the pin that the helper picks in a session of
 # that corner alone, as sign-off times each corner. The arrivals come from flow/handoff_arrivals.tcl.
+# Where no register lies within the hand-off check's 1 ps at every corner, because the helper's
+# picks differ from corner to corner in their early-to-late spread, the pin is the one whose
+# differences from the picks span the least, and the budgets carry the middle of that span as an
+# offset, so that each corner is off by at most half the span. Returns the pin and the offset (ps,
+# the pin's arrival less the picks').
+set reference_tolerance 1.0
 proc reference_pin {clock} {
-  global corners mode arrivals_dir
+  global corners mode arrivals_dir reference_tolerance
   set gaps {}
+  set spans {}
   set seen {}
   foreach corner $corners {
     set file $arrivals_dir/${mode}_$corner.txt
@@ -67,9 +75,17 @@ proc reference_pin {clock} {
       if {$pick eq ""} {
         fail "$file: no reference pick of $clock before its sinks"
       }
-      set gap [expr {max(abs($early - [lindex $pick 0]), abs($late - [lindex $pick 1]))}]
+      set early_gap [expr {$early - [lindex $pick 0]}]
+      set late_gap [expr {$late - [lindex $pick 1]}]
+      set gap [expr {max(abs($early_gap), abs($late_gap))}]
       if {![dict exists $gaps $pin] || $gap > [dict get $gaps $pin]} {
         dict set gaps $pin $gap
+      }
+      if {[dict exists $spans $pin]} {
+        lassign [dict get $spans $pin] low high
+        dict set spans $pin [list [expr {min($low, $early_gap, $late_gap)}] [expr {max($high, $early_gap, $late_gap)}]]
+      } else {
+        dict set spans $pin [list [expr {min($early_gap, $late_gap)}] [expr {max($early_gap, $late_gap)}]]
       }
       dict lappend seen $pin $corner
     }
@@ -91,14 +107,37 @@ proc reference_pin {clock} {
   if {$best eq ""} {
     fail "no register of $clock has arrivals at every corner"
   }
-  puts [format "View %s: %s reference %s, within %.2f ps of the helper's pick at each of %s" \
-    $mode $clock $best $best_gap [join $corners ", "]]
-  return $best
+  if {$best_gap <= $reference_tolerance} {
+    puts [format "View %s: %s reference %s, within %.2f ps of the helper's pick at each of %s" \
+      $mode $clock $best $best_gap [join $corners ", "]]
+    return [list $best 0.0]
+  }
+  set nearest $best
+  set nearest_gap $best_gap
+  set best ""
+  dict for {pin span} $spans {
+    if {[llength [dict get $seen $pin]] != [llength $corners]} {
+      continue
+    }
+    lassign $span low high
+    set half [expr {($high - $low) / 2.0}]
+    if {$best eq "" || $half < $best_half} {
+      set best $pin
+      set best_half $half
+      set offset [expr {round(($high + $low) * 50.0) / 100.0}]
+    }
+  }
+  puts [format "View %s: %s: the nearest register, %s, is %.2f ps from the helper's pick at some corner" \
+    $mode $clock $nearest $nearest_gap]
+  puts [format "View %s: %s reference %s with an offset of %+.2f ps, within %.2f ps of the helper's pick at each of %s" \
+    $mode $clock $best $offset [expr {$best_half + 0.005}] [join $corners ", "]]
+  return [list $best $offset]
 }
 
 proc reference_lines {variable clock} {
-  global corners references mode
-  set pin_name [reference_pin $clock]
+  global corners references mode offsets
+  lassign [reference_pin $clock] pin_name offset
+  dict set offsets $variable $offset
   if {[llength [get_pins -quiet $pin_name]] != 1} {
     fail "reference pin $pin_name of $clock is not in the layout"
   }
@@ -113,7 +152,26 @@ proc reference_lines {variable clock} {
       "# arrival at every corner, as found on the routed block. The budgets follow the block's own tree that way."
   }
   lappend lines "# $clock: mean arrival $means" "set $pin_variable \[get_pins {$pin_name}\]"
+  if {$offset != 0} {
+    lappend lines [format "# %s: the reference pin arrives %.2f ps after the helper's picks, in the middle of its span over the" $clock $offset] \
+      "# corners, so the budgets against $clock below are that much less at inputs and more at outputs"
+  }
   return $lines
+}
+
+# A port budget against a clock whose reference carries an offset: input delays less the offset,
+# output delays more
+proc offset_budget {line variable} {
+  global offsets
+  set offset [dict get $offsets $variable]
+  if {$offset == 0} {
+    return $line
+  }
+  if {![regexp {^(\s*)(set_input_delay|set_output_delay)(\s.*\s)(-?[0-9.]+)(\s+\S+\s*)$} $line -> indent command head value tail]} {
+    fail "no port budget to offset in '[string trim $line]'"
+  }
+  set sign [expr {$command eq "set_input_delay" ? -1 : 1}]
+  return "$indent$command$head[format %.2f [expr {$value + $sign * $offset}]]$tail"
 }
 
 proc view_lines {file} {
@@ -152,7 +210,9 @@ proc view_lines {file} {
       continue
     }
     dict for {variable words} $references {
-      set line [string map [list "\{*\}\$$variable" $words] $line]
+      if {[string first "\{*\}\$$variable" $line] >= 0} {
+        set line [offset_budget [string map [list "\{*\}\$$variable" $words] $line] $variable]
+      }
     }
     if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}|info script} $line]} {
       fail "$file: no plain SDC for '[string trim $line]'"

@@ -147,5 +147,6 @@ foreach vt {R L SL} {
 # A level's own settings (LEVEL_SETTINGS, such as flow/ermine_swc_1250.tcl for
 # the 1.25 GHz speed grade) come last and change only what they name
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
-  source $::env(LEVEL_SETTINGS)
+  # Relative to the repository, so that sessions in other folders find it
+  source [file join [file dirname [file normalize [info script]]] .. $::env(LEVEL_SETTINGS)]
 }
