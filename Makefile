@@ -146,17 +146,18 @@ ci_early: place
 # both ECOs and the grade's layout. Then two lanes side by side: the sign-off command on each
 # configuration in turn with --record, and beside it the equivalence of each final netlist with
 # its RTL and the hand-off views of each with their checks. Last the project's own checks on each
-# (their IR check reads the sign-off report), the worst paths, the excerpt and the table. Every
-# step runs even when an earlier one fails, and the closing lines give each step's outcome and
-# each sign-off verdict. Sign-off runs go one at a time, because three side by side needed more
-# than the machine's 47 GB of memory; the hand-off lane's timing sessions take a few GB beside one.
+# (their IR check reads the sign-off report), the worst paths, revision C timed at the grade's
+# period, the grade's cost against C, the excerpt and the table. Every step runs even when an earlier one fails, and the
+# closing lines give each step's outcome and each sign-off verdict. Sign-off runs go one at a
+# time, because three side by side needed more than the machine's 47 GB of memory; the hand-off
+# lane's timing sessions take a few GB beside one.
 REVISIONS := base $(ECO_REVS)
 SIGNOFF_RUNS := $(addprefix signoff_,$(REVISIONS))
 SIGNOFF_LOGS := $(foreach rev,$(REVISIONS),build/signoff/$(DESIGN)-$(rev).log) build/signoff/$(GRADE).log
 RELEASE_FIRST := gds eco grade
 RELEASE_SIGNOFF_LANE := $(SIGNOFF_RUNS) signoff_grade
 RELEASE_VIEW_LANE := final_equiv $(addsuffix _equiv,$(ECO_REVS)) grade_equiv handoff $(addsuffix _handoff,$(ECO_REVS)) grade_handoff
-RELEASE_LAST := checks $(addsuffix _checks,$(ECO_REVS)) grade_checks worst_paths_all signoff_excerpt release_table
+RELEASE_LAST := checks $(addsuffix _checks,$(ECO_REVS)) grade_checks worst_paths_all grade_baseline grade_cost signoff_excerpt release_table
 RELEASE_STEPS := $(RELEASE_FIRST) $(RELEASE_SIGNOFF_LANE) $(RELEASE_VIEW_LANE) $(RELEASE_LAST)
 signoff_config = signoff/$(DESIGN)$(if $(filter base,$(1)),,_$(1)).toml
 LANES_DIR := build/signoff/lanes
@@ -200,16 +201,18 @@ final_equiv: $(LAYOUT_DIR)/11_finish.odb
 # Worst paths of a sign-off run (by default the base's): setup by datapath group at SS, hold at
 # FF in both modes, each corner and mode in a session of its own
 WORST_PATHS_RUN ?= build/signoff/$(DESIGN)-base
+# Where the reports go: the run folder unless named
+WORST_PATHS_DIR ?= $(WORST_PATHS_RUN)
 .PHONY: worst_paths
 worst_paths:
-	@for run in "SS func" "FF func" "FF shift"; do \
+	@mkdir -p $(WORST_PATHS_DIR); for run in "SS func" "FF func" "FF shift"; do \
 	  set -- $$run; \
 	  WORST_PATHS_RUN=$(WORST_PATHS_RUN) WORST_PATHS_CORNER=$$1 WORST_PATHS_MODE=$$2 \
-	    WORST_PATHS_OUT=$(WORST_PATHS_RUN)/worst_paths_$$1_$$2.txt \
+	    WORST_PATHS_OUT=$(WORST_PATHS_DIR)/worst_paths_$$1_$$2.txt \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/worst_paths.tcl \
-	    > $(WORST_PATHS_RUN)/worst_paths_$$1_$$2.log 2>&1 || \
-	    { grep -h 'FLOW ERROR' $(WORST_PATHS_RUN)/worst_paths_$$1_$$2.log || tail -5 $(WORST_PATHS_RUN)/worst_paths_$$1_$$2.log; exit 1; }; \
-	  grep -h '^==' $(WORST_PATHS_RUN)/worst_paths_$$1_$$2.txt; \
+	    > $(WORST_PATHS_DIR)/worst_paths_$$1_$$2.log 2>&1 || \
+	    { grep -h 'FLOW ERROR' $(WORST_PATHS_DIR)/worst_paths_$$1_$$2.log || tail -5 $(WORST_PATHS_DIR)/worst_paths_$$1_$$2.log; exit 1; }; \
+	  grep -h '^==' $(WORST_PATHS_DIR)/worst_paths_$$1_$$2.txt; \
 	done
 
 # The README's floorplan picture and the congestion picture of the inner corner, drawn by the

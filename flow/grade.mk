@@ -21,7 +21,7 @@ GRADE_VARS = BUILD=$(GRADE_DIR) SYNTH_DIR=$(GRADE_DIR)/synth RTL_FILES="$(GRADE_
   MODE_SDC_DIR=$(GRADE_SDC_DIR) FLOW_SDC=$(GRADE_SDC_DIR)/flow.sdc LEVEL_SETTINGS=$(GRADE_SETTINGS)
 
 .PHONY: grade grade_src grade_synth grade_layout grade_gds grade_equiv grade_checks grade_handoff signoff_grade
-.PHONY: grade_notch_trial grade_worst_paths
+.PHONY: grade_worst_paths grade_baseline grade_congestion grade_doc_picture grade_cost
 
 ifeq ($(NO_STAGES),)
 GRADE_SRC_INPUTS := $(ECO_SOURCES) $(eco1_PATCHES) $(eco2_PATCHES) $(GRADE_PATCHES) eco/relocate.py
@@ -80,3 +80,26 @@ signoff_grade:
 grade_worst_paths:
 	@$(MAKE) --no-print-directory worst_paths $(GRADE_VARS) NO_STAGES=1 WORST_PATHS_RUN=$(GRADE_SIGNOFF)
 endif
+
+# Revision C's routed layout and sign-off parasitics timed against the grade's constraints: where
+# the 1.125 GHz implementation stands at 0.800 ns, the start of the grade's closure record
+grade_baseline:
+	@$(MAKE) --no-print-directory worst_paths NO_STAGES=1 MODE_SDC_DIR=$(GRADE_SDC_DIR) \
+	  WORST_PATHS_RUN=build/signoff/$(DESIGN)-eco2 WORST_PATHS_DIR=$(GRADE_DIR)/baseline
+
+# Global-route congestion of the grade around the inner corner of the notch
+grade_congestion: grade_layout
+	@$(MAKE) --no-print-directory congestion_picture $(GRADE_VARS)
+
+# The grade's congestion picture reduced to 64 colours for runs/speed_grade.rst, as doc_picture does
+grade_doc_picture: grade_congestion
+	@mkdir -p doc/images
+	convert $(GRADE_DIR)/congestion_corner.png -colors 64 -define png:exclude-chunks=date,time \
+	  PNG8:doc/images/congestion_corner_1250.png
+
+# What the grade costs against revision C at 1.125 GHz: cells by threshold voltage, cell area,
+# power and leakage at TT, IR drop (build/signoff/grade_cost.rst)
+grade_cost:
+	@python3 flow/grade_cost.py --run "C at 1.125 GHz=build/signoff/$(DESIGN)-eco2=build/$(DESIGN)_eco2/final/$(DESIGN).def" \
+	  --run "grade at 1.25 GHz=$(GRADE_SIGNOFF)=$(GRADE_DIR)/final/$(DESIGN).def" \
+	  --name "the build of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" --out build/signoff/grade_cost.rst

@@ -72,13 +72,32 @@ proc report_group {title from to delay} {
   sta::redirect_string_begin
   report_checks {*}$arguments
   set report [sta::redirect_string_end]
-  if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $report -> slack]} {
-    fail "no path for $title"
-  }
-  regexp -line {^Startpoint: (\S+)} $report -> start
-  regexp -line {^Endpoint: (\S+)} $report -> end
+  # The report holds the worst path of each path group that the ends fall in
+  # (the clock's and that of the one-period bounds, for one): the group's worst
+  # is the one with least slack
+  lassign [worst_path $report "no path for $title"] slack worst
+  regexp -line {^Startpoint: (\S+)} $worst -> start
+  regexp -line {^Endpoint: (\S+)} $worst -> end
   puts $::out "\n== $title: slack $slack ps, $start to $end"
-  puts $::out [string trim $report]
+  puts $::out [string trim $worst]
+}
+
+# The path of least slack in a report of several paths, and its slack
+proc worst_path {report missing} {
+  set worst ""
+  foreach block [lrange [split [string map [list "Startpoint:" "\x01Startpoint:"] $report] "\x01"] 1 end] {
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $block -> slack]} {
+      fail "a path without slack: $missing"
+    }
+    if {$worst eq "" || $slack < $worst_slack} {
+      set worst $block
+      set worst_slack $slack
+    }
+  }
+  if {$worst eq ""} {
+    fail $missing
+  }
+  return [list $worst_slack $worst]
 }
 
 read_sdc [file join $mode_sdc_dir $mode.sdc]
@@ -89,23 +108,19 @@ if {$corner eq "SS"} {
   sta::redirect_string_begin
   report_checks -path_delay max -group_path_count 1 -format full -digits 1 -fields {fanout}
   set report [sta::redirect_string_end]
-  set worst ""
-  foreach block [lrange [split [string map [list "Startpoint:" "\x01Startpoint:"] $report] "\x01"] 1 end] {
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $block -> slack]} {
-      fail "a setup path without slack in the block's report"
-    }
-    if {$worst eq "" || $slack < $worst_slack} {
-      set worst $block
-      set worst_slack $slack
-    }
-  }
-  if {$worst eq ""} {
-    fail "no setup path in the block"
-  }
+  lassign [worst_path $report "no setup path in the block"] worst_slack worst
   regexp -line {^Startpoint: (\S+)} $worst -> start
   regexp -line {^Endpoint: (\S+)} $worst -> end
   puts $out "\n== worst of the block: slack $worst_slack ps, $start to $end"
   puts $out [string trim $worst]
+  # Total negative setup slack of the block
+  sta::redirect_string_begin
+  report_tns -digits 1
+  set tns_report [sta::redirect_string_end]
+  if {![regexp {tns(?: max)?\s+(-?[0-9.]+)} $tns_report -> tns]} {
+    fail "no total negative slack in '$tns_report'"
+  }
+  puts $out "# setup TNS at SS: $tns ps"
   foreach {title from to} $setup_groups {
     report_group $title $from $to max
   }
