@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later from
-the same two documents. Each finding below is a case that they worked through and that failed on the plan as it stood.
+The plan was reviewed before design work from the requirements and the plan alone, and again later from the same two
+documents. Each finding below is a case that was worked through and that failed on the plan as it stood.
 The plan and doc/interface.rst carry the fixes. The last column names the bench run (``+test=NAME``) or the flow run
 that covers the case. Bench runs are described in tb/test_plan.rst.
 
@@ -153,3 +153,53 @@ and 63, priors 0 and 255, duplicate edge addresses, all-invalid maps, the map wi
 ten lanes, port budgets with registers at the pins, the map read path, and the scan chain lengths. Two consequences of the
 requirements stand: revision A wraps at scales 6 and 7 (saturation comes with the second ECO), and a core reset loses
 the decoder's view of finished rounds.
+
+Review of the 1.25 GHz speed grade
+----------------------------------
+
+A fourth review read the plan of the speed grade (level ``ermine_swc_1250``, revision C's function at a core period of
+0.800 ns) against the released constraints, configurations, worst paths and ECO patches. Its four findings and where
+each is covered:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The mode SDCs, the crossing constraints, synthesis and layout all hold the core period at 888 ps (the clock, the
+       one-period bounds on resets, scan ports, lockup latches and crossings, and the clock tree's 44 ps skew limit), so
+       the grade would be built at 1.125 GHz and fail sign-off's constraint check against its 0.800 ns limits.
+     - high
+     - The core period is a variable of the constraints (constraints/period.tcl), 888 ps unless a level sets it; the
+       grade's mode SDCs (constraints/ermine_swc_1250/) set 800 ps and source the block's, and synthesis, placement,
+       clock tree (skew limit 5% of the period, 40 ps) and routing of the grade read them. A, B and C read the same
+       constraints as in release 1.1.
+     - the grade's sign-off run: timing in ``func`` and ``shift`` and the constraint check against the 0.800 ns limits;
+       A's, B's and C's hand-off SDC views and final layouts with release 1.1's checksums in the release build
+       (runs/release_1.2.rst)
+   * - G2
+     - The design description sets ``clk`` to 0.888 ns and the ECO copies carry it over, so the grade's bench runs,
+       throughput and latency figures and power workload would run at 1.125 GHz.
+     - high
+     - The grade has its own design description with ``clk`` at 0.800 ns, written when its sources are assembled.
+     - the grade's sign-off log: the bench, ``FIGURE round_cycles``, ``FIGURE round_latency_cycles`` and the power
+       workload at 0.800 ns; power and IR drop of the grade's run (runs/speed_grade.rst)
+   * - G3
+     - A register stage added to fix a path moves ``dec_round_done`` to cycle 269 and the saturation spans, which the
+       locked bench checks to the cycle.
+     - medium
+     - No stage is added and the latency stays 268 cycles. The grade closed at 0.800 ns without an RTL move, so its RTL
+       is revision C's.
+     - the locked bench on the grade's RTL and final netlist in its sign-off run (268 cycles, a round every 256)
+   * - G4
+     - A notch-pin ``[frozen]`` table started from revision A's filled database fails on the grade's other logic, and
+       building the grade in A's folder would overwrite the databases that ECO 1 starts from.
+     - medium
+     - The grade builds in build/ermine_swc_1250/, and its ``[frozen]`` table starts from its own filled database.
+     - the grade's frozen check in its sign-off run; A, B and C rebuilt at the release commit with release 1.1's
+       checksums (runs/release_1.2.rst)

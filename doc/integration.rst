@@ -168,3 +168,25 @@ C                    Weights round half up and saturate at 255 instead of wrappi
                      Ten flops are added, on existing clock-tree leaves and in chains 2, 5 and 7, so those
                      chains grow to 885, 884 and 881 flops.
 ==================== ====================================================================================
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The speed grade (level ``ermine_swc_1250``) is revision C's function built afresh for ``clk`` at 0.800 ns. ``make
+grade_handoff`` writes its views into ``build/ermine_swc_1250/handoff``, with the same files and checks as above; they
+belong to the grade alone and do not mix with revision C's, whose cells, placement and routing differ.
+
+- At its ports the grade is revision C: the same ports, pins, pin order (the table above), outline, supplies, registers
+  at the pins, reset and scan behavior, ``SATURATION`` register and a round every 256 cycles, with the round-done pulse
+  268 cycles after the last measurement. Only the chains' contents differ, since scan is stitched by location on the
+  grade's own placement: its twelve chains hold 880 or 881 elements each (chain 0 with its lockup latch), and the
+  grade's ``scan_chains.txt`` lists them.
+- ``clk`` runs at 0.800 ns; ``pclk`` and scan shift stay at 10 ns. The port budgets are the same absolute times as the
+  1.125 GHz block's (readout inputs 480 ps, decoder address and read enable 320 ps, read data and round-done 350 ps
+  with 4 fF), so the block's side of each port path is 88 ps shorter. The one-period bounds of the SDC views (resets,
+  scan ports, lockup latch, crossings) are 800 ps.
+- The grade's views name their own reference pins, found on the grade's tree as described under Timing constraints.
+  Where no register's arrival lies within 1 ps of the helper's pick at every corner, the view takes the register whose
+  differences from the picks span the least and states the middle of that span as an offset in its comments; the
+  budgets against that clock carry it, less at inputs and more at outputs. In the development build that was so for
+  ``clk`` in the grade's shift view, and the release record gives the views as built.
