@@ -171,6 +171,7 @@ signoff:
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then outcome=PASS; else outcome=FAIL; fi; \
 	    echo "$$outcome $$step" >> $(LANES_DIR)/$$lane.txt; \
+	    if [ $$lane = last ]; then echo "$$outcome $$step" >> build/signoff/steps.txt; fi; \
 	  done; \
 	}; \
 	run_steps first $(RELEASE_FIRST); \
@@ -179,8 +180,8 @@ signoff:
 	run_steps views $(RELEASE_VIEW_LANE) > $(LANES_DIR)/views.log 2>&1 & \
 	wait; \
 	cat $(LANES_DIR)/signoff.log $(LANES_DIR)/views.log; \
+	for lane in first signoff views; do cat $(LANES_DIR)/$$lane.txt 2>/dev/null; done > build/signoff/steps.txt; \
 	run_steps last $(RELEASE_LAST); \
-	for lane in first signoff views last; do cat $(LANES_DIR)/$$lane.txt; done > build/signoff/steps.txt; \
 	failed=$$(grep -c -v '^PASS ' build/signoff/steps.txt); \
 	missing=$$(( $(words $(RELEASE_STEPS)) - $$(wc -l < build/signoff/steps.txt) )); \
 	echo "== release run"; cat build/signoff/steps.txt; \
