@@ -223,3 +223,49 @@ layout or sign-off runs asked for an RTL change before the freeze; the long path
 met timing with margin. After it, an RTL change
 needs a reason from a report, a review or a failing test, and the ECOs change the design only as patches in eco/ on a
 copy.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+Level ``ermine_swc_1250`` is revision C's function (the RTL and bench with the patches of both ECOs) implemented afresh
+at a core period of 0.800 ns at SS, 0.63 V and 100 C, beside the 1.125 GHz block and in its own folder. Everything but
+the core period is the 1.125 GHz block's: modes, port budgets in absolute time, uncertainty, OCV, ``pclk`` and scan shift
+at 10 ns on 12 chains, outline, pins and pin order, layers, grid, SLVT share, IR drop, round latency and throughput. The
+period is a variable of the constraints (``core_period`` in constraints/period.tcl, 888 ps unless a level sets it); the
+grade's mode SDCs in constraints/ermine_swc_1250/ set 800 ps and source the block's, and its layout settings
+(flow/ermine_swc_1250.tcl) add nothing to the block's. Synthesis, placement, clock tree and routing of the grade read
+800 ps, and its design description sets ``clk`` to 0.800 ns for the bench, the throughput and latency figures and the
+power workload.
+
+What the shorter period takes, derived as in the timing budget above:
+
+=============================================== ==================== ====================
+figure                                          1.125 GHz (888 ps)   1.25 GHz (800 ps)
+=============================================== ==================== ====================
+logic and wire a stage (period less 25 ps of    about 740 ps         about 660 ps
+uncertainty, 5% derate and 80 ps of flop)
+readout input to its register (480 ps budget)   383 ps               295 ps
+decoder address and read enable (320 ps)        543 ps               455 ps
+read-data register to pin (350 ps)              513 ps               425 ps
+one-period bounds (resets, scan ports,          888 ps               800 ps
+lockup latches, clock crossings)
+clock-tree skew limit (5% of the period)        44 ps                40 ps
+round every 256 cycles                          227.3 ns             204.8 ns
+round latency of 268 cycles                     238.0 ns             214.4 ns
+=============================================== ==================== ====================
+
+Every stage loses 88 ps. Revision C's worst paths at 1.125 GHz show which stages that breaks: the gathered register to
+boxplus, where the first ECO's limit took 155 ps of 208, had 52.7 ps. Timed at 800 ps on C's own layout (``make
+grade_baseline``), that stage misses by 35.3 ps (TNS -127.7 ps), and the quantizer, the packer to the banks and the
+readout inputs keep 37 to 81 ps, so the grade is synthesized anew at the period, not changed by ECO. Hold, the shift mode and the APB side do not depend on the core period. The
+latency stays 268 cycles, since the locked bench checks the round-done pulse and the saturation spans to the cycle: a
+stage that needs time gets it by moving logic between existing stages, never by a new one. The levers, in order, are
+synthesis at the period, timing-driven placement, sizing and buffering, LVT and then SLVT cells within the 28% share,
+and then such RTL moves; the magnitude limit, for one, could sit at the gathered register's input in crossbar level 2.
+
+Dynamic power grows with the clock, about 11% for the same activity a cycle; leakage and the area do not need to.
+
+The grade closed with the first two levers: synthesis at 800 ps and the block's timing-driven placement and repair.
+Its sign-off run has 67.7 ps of setup slack at SS and 10.3 ps of hold at FF, with 0.33% of its cells SLVT; no RTL move
+was needed, so its RTL is revision C's. The margins by stage, the runs and the cost against revision C are in the
+record of the grade's closure (runs/speed_grade.rst).

@@ -102,3 +102,40 @@ pins' metal.
 
 The windows of the ECOs' own cells and wires were drawn only by the default draws of B and C in this release; the
 further draws of release 1.0 were on the layouts before the notch pins changed. F6 stays open for the rest of the die.
+
+Release 1.2: the 1.25 GHz grade
+-------------------------------
+
+The grade's final layout (level ``ermine_swc_1250``: final DEF 5a294691..., GDS f715cd77...; the release build of
+d14afb9 and the development build of the same layout inputs give both files byte for byte) has its own cells and
+wires, so its notch pin windows were drawn on it. Draws were run with ``signoff run signoff/ermine_swc_1250.toml --only
+drc --seed N --out FOLDER`` in the development build, each naming those two files by their sha256 in its report, and
+kept as before only where they drew a notch pin window not yet drawn; each kept draw ran whole and passed drc:
+
+=========  ==========================================================================================================
+run        notch pin windows drawn (column, row); new ones first
+=========  ==========================================================================================================
+default    18,10 24,10 (the development sign-off run; the recorded and ``--release`` runs of the release build draw
+           the same windows)
+seed 101   21,10 23,10 25,10; 18,10
+seed 110   17,17 22,10 26,10; 21,10 24,10 25,10
+seed 157   17,12 17,15 20,10; 21,10 23,10
+seed 161   17,13; 21,10 24,10 25,10 26,10
+seed 151   17,14; 21,10 23,10 26,10
+seed 301   17,16; 24,10 25,10
+seed 302   17,11; 21,10 22,10
+seed 158   19,10; 17,11 17,15 20,10 22,10 24,10 26,10
+=========  ==========================================================================================================
+
+Seeds stopped after their windows were cut, for want of a new notch pin window: 152, 102 to 109, 153 to 156, 159
+and 160. Window 19,10, on the horizontal edge east of the corner, holds little layout and so came up last.
+
+.. code-block:: text
+
+   == grade (9 runs), --pins build/ermine_swc_1250/final/ermine_swc.def
+   distinct windows over 9 runs: 259 of 486
+   notch pin windows: 16 hold one of 651 notch pins; 16 of them drawn, 0 not
+
+Every kept draw reported only markers in the 13 rules that stock blocks break too (47,878 to 53,277 a draw), which
+sign-off does not judge. F6 stays open for the rest of the grade's die, as for A, B and C: 259 of its 486 windows have
+been drawn.
