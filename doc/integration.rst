@@ -176,11 +176,16 @@ The speed grade (level ``ermine_swc_1250``) is revision C's function built afres
 grade_handoff`` writes its views into ``build/ermine_swc_1250/handoff``, with the same files and checks as above; they
 belong to the grade alone and do not mix with revision C's, whose cells, placement and routing differ.
 
-- At its ports the grade is revision C: the same ports, pins, pin order (the table above), outline, supplies, registers
-  at the pins, reset and scan behavior, ``SATURATION`` register and a round every 256 cycles, with the round-done pulse
+- At its ports the grade is revision C: the same ports, pin order on every edge (the table above), outline, supplies,
+  notch pins and their places, registers at the pins, reset and scan behavior, ``SATURATION`` register and a round every 256 cycles, with the round-done pulse
   268 cycles after the last measurement. Only the chains' contents differ, since scan is stitched by location on the
   grade's own placement: its twelve chains hold 880 or 881 elements each (chain 0 with its lockup latch), and the
   grade's ``scan_chains.txt`` lists them.
+- The floorplan script sizes the crossbar column from the synthesized area, which is 0.3% larger in the grade, so the
+  column is 0.23 um wider: the map rows stand 0.23 um further east, and the APB and scan pins, spread over the column
+  on the south edge, lie up to 0.24 um east of revision C's (APB x = 3.18 to 32.12, scan 32.46 to 41.82 um). Their
+  order does not change; the banks, the west and notch pins, ``clk`` and ``rst_n`` keep their places. The grade's
+  abstract gives every position.
 - ``clk`` runs at 0.800 ns; ``pclk`` and scan shift stay at 10 ns. The port budgets are the same absolute times as the
   1.125 GHz block's (readout inputs 480 ps, decoder address and read enable 320 ps, read data and round-done 350 ps
   with 4 fF), so the block's side of each port path is 88 ps shorter. The one-period bounds of the SDC views (resets,

@@ -179,3 +179,53 @@ cells with taps, without macros. Each run has a short record beside this file.
      - 0
      - 9,088 / 9,098 / 9,140
      - release_1.1.rst, worst_paths.rst, drc_windows.rst, eco_revisions.rst
+   * - revision C's routed layout timed at 0.800 ns (``make grade_baseline``)
+     - 10
+     - timing of C's sign-off run against the grade's constraints
+     - -35.3
+     - -127.7
+     - n/a / +10.9
+     - 0
+     - 0
+     - 9,140
+     - speed_grade.rst
+   * - 1.25 GHz grade, first synthesis (the level's SDC could not be read)
+     - 10
+     - synthesis, built for area with no path timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not kept
+     - speed_grade.rst
+   * - 1.25 GHz grade at 0.800 ns, the block's stage scripts
+     - 10
+     - layout and sign-off (PASS)
+     - +67.7
+     - 0
+     - +27.8 / +10.3
+     - 9, then 0
+     - 0
+     - 9,116
+     - speed_grade.rst, drc_windows.rst
+   * - 1.25 GHz grade, hand-off of the shift view without an offset
+     - 10
+     - hand-off SDC check (FAIL, 1.20 ps over 1 ps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - speed_grade.rst
+   * - release 1.2, revisions A / B / C and the 1.25 GHz grade
+     - 10
+     - sign-off and ``--release`` (PASS, all four); 23 of 24 release steps (table step failed)
+     - +111.3 / +52.7 / +52.7 / +67.7
+     - 0
+     - +37.6 / +10.7, +35.7 / +11.6, +36.2 / +10.9, +27.8 / +10.3
+     - 0
+     - 0
+     - 9,088 / 9,098 / 9,140 / 9,116
+     - release_1.2.rst, speed_grade.rst, worst_paths.rst, drc_windows.rst

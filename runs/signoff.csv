@@ -52,3 +52,20 @@ ermine_swc-eco2,setup_slack_ns,0.052741
 ermine_swc-eco2,synth_cells,47949
 ermine_swc-eco2,timed_endpoints,48654
 ermine_swc-eco2,wire_length_um,549639
+ermine_swc_1250,bench_round_cycles,256
+ermine_swc_1250,bench_round_latency_cycles,268
+ermine_swc_1250,bench_workload_end_ns,69548
+ermine_swc_1250,bench_workload_start_ns,67013
+ermine_swc_1250,cell_area_um2,8857.44
+ermine_swc_1250,core_area_um2,45887.8
+ermine_swc_1250,die_area_um2,46837.5
+ermine_swc_1250,excepted_endpoints,490
+ermine_swc_1250,exceptions,14
+ermine_swc_1250,hold_slack_ns,0.010318
+ermine_swc_1250,max_delays_ns,0.8
+ermine_swc_1250,period_ns,0.8
+ermine_swc_1250,power_mw,187.372
+ermine_swc_1250,setup_slack_ns,0.06771
+ermine_swc_1250,synth_cells,47808
+ermine_swc_1250,timed_endpoints,48654
+ermine_swc_1250,wire_length_um,540931
