@@ -79,6 +79,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/handoff.mk
 -include eco/eco.mk
 -include flow/grade.mk
+-include flow/derivative.mk
 
 # Equivalence of the RTL with NETLIST, by default the synthesis netlist
 NETLIST ?= $(SYNTH_NETLIST)

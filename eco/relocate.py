@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes a revision's or a level's design.json, with RTL, bench and model read from its patched copy
-and, for a level with its own clock, that clock's period."""
+and, for a level with its own clock or lane count, that clock's period and the bench's defines."""
 
 import argparse
 import json
@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                         help="a clock's period and target in ns, for a level with its own clock")
     parser.add_argument("--sdc", action="append", default=[], help="the level's mode SDC, for the flow entry")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a bench define that the level sets, in place of the block's")
     args = parser.parse_args()
 
     with open(args.design) as source:
@@ -32,6 +34,12 @@ def main():
         if len(clocks) != 1:
             raise SystemExit(f"relocate: no clock {port} in {args.design}")
         clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    for setting in args.define:
+        name = setting.split("=")[0]
+        defines = design["bench"]["defines"]
+        if not any(define.split("=")[0] == name for define in defines):
+            raise SystemExit(f"relocate: no bench define {name} in {args.design}")
+        design["bench"]["defines"] = [setting if define.split("=")[0] == name else define for define in defines]
     if args.sdc:
         design["flow"]["sdc"] = args.sdc
 

@@ -16,7 +16,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
   -pitch $strap_m5_pitch -offset $strap_m5_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing $mesh_m8_spacing \
-  -pitch $mesh_m8_pitch -offset $mesh_offset
+  -pitch $mesh_m8_pitch -offset $mesh_m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}

@@ -108,8 +108,48 @@ set apb_end [expr {$pin_corner_clearance + 0.75 * ($crossbar_x - $pin_corner_cle
 spread_pins $apb south $pin_corner_clearance $apb_end
 spread_pins $scan south $apb_end $crossbar_x
 
-# Core clock and reset, south edge, middle of the die
-spread_pins {rst_n clk} south [expr {$width / 2 - 1.0}] [expr {$width / 2 + 1.0}]
+# Core clock and reset, south edge, at the middle of the die. Where the
+# middle lies under a south-row macro, they move to the nearest stretch of
+# edge clear of every macro's keep-out and pin channel, so that the port
+# buffer and the reset synchronizer sit in open rows rather than among the
+# macro's pin wires and hold buffers.
+set clock_pins_at [expr {$width / 2}]
+set south_spans {}
+foreach inst [find_macros] {
+  lassign [box_of $inst] x0 y0 x1 y1
+  if {$y0 < $core_margin + 1.0} {
+    lappend south_spans [list [expr {$x0 - $pin_channel}] [expr {$x1 + $macro_halo}] $x0 $x1]
+  }
+}
+set under_macro 0
+foreach span $south_spans {
+  if {$clock_pins_at > [lindex $span 2] && $clock_pins_at < [lindex $span 3]} {
+    set under_macro 1
+  }
+}
+if {$under_macro} {
+  set best {}
+  foreach span $south_spans {
+    foreach candidate [list [expr {[lindex $span 0] - 2.0}] [expr {[lindex $span 1] + 2.0}]] {
+      set clear 1
+      foreach other $south_spans {
+        if {$candidate + 1.0 > [lindex $other 0] && $candidate - 1.0 < [lindex $other 1]} {
+          set clear 0
+        }
+      }
+      if {$clear && ($best eq "" || abs($candidate - $clock_pins_at) < abs($best - $clock_pins_at))} {
+        set best $candidate
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "no stretch of the south edge clear of the macros for clk and rst_n"
+  }
+  puts [format "Pins: the middle of the south edge (%.3f um) lies under a macro, so clk and rst_n go to %.3f um" \
+          $clock_pins_at $best]
+  set clock_pins_at $best
+}
+spread_pins {rst_n clk} south [expr {$clock_pins_at - 1.0}] [expr {$clock_pins_at + 1.0}]
 
 # Decoder, vertical inner edge: read address at the corner, then the read
 # data of the lanes in the north map row, lowest lane nearest the corner.

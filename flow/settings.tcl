@@ -93,6 +93,7 @@ set mesh_cut_pitch 0.114
 set mesh_m8_width 0.576
 set mesh_m8_spacing 0.576
 set mesh_m8_pitch 5.4
+set mesh_m8_offset $mesh_offset
 
 # Routing: signals on M1 to M7, M8 and M9 carry power only
 set signal_layers M2-M7
