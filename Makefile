@@ -104,7 +104,7 @@ equiv: $(EQUIV_DIR)/equivalent
 
 # What CI runs on every landing. Each step runs even when an earlier one fails, and the
 # closing line counts them.
-CI_STEPS := ci_function ci_eco_function ci_grade_function place floorplan_check_bad ci_equiv ci_early
+CI_STEPS := ci_function ci_eco_function ci_grade_function ci_l8_function place floorplan_check_bad ci_equiv ci_early
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test $(CI_STEPS)
@@ -135,6 +135,11 @@ ci_eco_function: $(foreach rev,$(ECO_REVS),$(rev)_src)
 ci_grade_function: grade_src
 	signoff run signoff/$(GRADE).toml --only lock,design,bench --out build/signoff/ci_grade -j $(THREADS)
 
+# Lock, design and bench of the eight-lane derivative, on its own design description (LANES and
+# ERMINE_LANES at 8)
+ci_l8_function: l8_src
+	signoff run signoff/$(L8).toml --only lock,design,bench --out build/signoff/ci_l8 -j $(THREADS)
+
 # The placed netlist, proved equal to the RTL
 ci_equiv: place
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST)
@@ -143,32 +148,45 @@ ci_equiv: place
 ci_early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def --out build/signoff/ci_early -j $(THREADS)
 
-# Release run of revisions A, B and C and of the 1.25 GHz speed grade. First every stage to GDS,
-# both ECOs and the grade's layout. Then two lanes side by side: the sign-off command on each
-# configuration in turn with --record, and beside it the equivalence of each final netlist with
-# its RTL and the hand-off views of each with their checks. Last the project's own checks on each
-# (their IR check reads the sign-off report), the worst paths, revision C timed at the grade's
-# period, the grade's cost against C, the excerpt and the table. Every step runs even when an earlier one fails, and the
-# closing lines give each step's outcome and each sign-off verdict. Sign-off runs go one at a
-# time, because three side by side needed more than the machine's 47 GB of memory; the hand-off
-# lane's timing sessions take a few GB beside one.
+# Release run of revisions A, B and C, the 1.25 GHz speed grade and the eight-lane derivative.
+# First every stage to GDS, both ECOs, the grade's and the derivative's layouts. Then three lanes
+# side by side: the sign-off command on each configuration in turn with --record; the release
+# bars (--release) on each configuration once its recorded run has ended, since a release run
+# compares its figures with that record and may not record itself; and the equivalence of each
+# final netlist with its RTL and the hand-off views of each with their checks. Last the project's
+# own checks on each (their IR check reads the sign-off report), the worst paths, revision C timed
+# at the grade's period, the grade's and the derivative's cost against C, the excerpt and the
+# table. Every step runs even when an earlier one fails, and the closing lines give each step's
+# outcome and each sign-off verdict. At most two sign-off runs go side by side, because three
+# needed more than the machine's 47 GB of memory; the view lane's sessions take a few GB.
 REVISIONS := base $(ECO_REVS)
+RELEASE_LEVELS := $(REVISIONS) grade l8
 SIGNOFF_RUNS := $(addprefix signoff_,$(REVISIONS))
-SIGNOFF_LOGS := $(foreach rev,$(REVISIONS),build/signoff/$(DESIGN)-$(rev).log) build/signoff/$(GRADE).log
-RELEASE_FIRST := gds eco grade
-RELEASE_SIGNOFF_LANE := $(SIGNOFF_RUNS) signoff_grade
-RELEASE_VIEW_LANE := final_equiv $(addsuffix _equiv,$(ECO_REVS)) grade_equiv handoff $(addsuffix _handoff,$(ECO_REVS)) grade_handoff
-RELEASE_LAST := checks $(addsuffix _checks,$(ECO_REVS)) grade_checks worst_paths_all grade_baseline grade_cost signoff_excerpt release_table
-RELEASE_STEPS := $(RELEASE_FIRST) $(RELEASE_SIGNOFF_LANE) $(RELEASE_VIEW_LANE) $(RELEASE_LAST)
+RELEASE_RUNS := $(addprefix release_,$(RELEASE_LEVELS))
+SIGNOFF_LOGS := $(foreach rev,$(REVISIONS),build/signoff/$(DESIGN)-$(rev).log) build/signoff/$(GRADE).log $(L8_SIGNOFF).log
+RELEASE_LOGS := $(foreach level,$(RELEASE_LEVELS),build/signoff/release-$(level).log)
+RELEASE_FIRST := gds eco grade l8
+RELEASE_SIGNOFF_LANE := $(SIGNOFF_RUNS) signoff_grade signoff_l8
+RELEASE_BARS_LANE := $(RELEASE_RUNS)
+RELEASE_VIEW_LANE := final_equiv $(addsuffix _equiv,$(ECO_REVS)) grade_equiv l8_equiv \
+  handoff $(addsuffix _handoff,$(ECO_REVS)) grade_handoff l8_handoff
+RELEASE_LAST := checks $(addsuffix _checks,$(ECO_REVS)) grade_checks l8_checks worst_paths_all grade_baseline \
+  grade_cost l8_cost signoff_excerpt release_table
+RELEASE_STEPS := $(RELEASE_FIRST) $(RELEASE_SIGNOFF_LANE) $(RELEASE_BARS_LANE) $(RELEASE_VIEW_LANE) $(RELEASE_LAST)
 signoff_config = signoff/$(DESIGN)$(if $(filter base,$(1)),,_$(1)).toml
+level_config = $(if $(filter grade,$(1)),signoff/$(GRADE).toml,$(if $(filter l8,$(1)),signoff/$(L8).toml,$(call signoff_config,$(1))))
 LANES_DIR := build/signoff/lanes
+SIGNOFF_POLL_S := 20
 
-.PHONY: signoff final_equiv $(SIGNOFF_RUNS)
+.PHONY: signoff final_equiv $(SIGNOFF_RUNS) $(RELEASE_RUNS)
 signoff:
 	@mkdir -p $(LANES_DIR); rm -f build/signoff/steps.txt $(LANES_DIR)/*; \
 	run_steps() { \
 	  lane=$$1; shift; \
 	  for step in "$$@"; do \
+	    case $$step in release_*) \
+	      until grep -q " signoff_$${step#release_}$$" $(LANES_DIR)/signoff.txt 2>/dev/null; do sleep $(SIGNOFF_POLL_S); done;; \
+	    esac; \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then outcome=PASS; else outcome=FAIL; fi; \
 	    echo "$$outcome $$step" >> $(LANES_DIR)/$$lane.txt; \
@@ -176,19 +194,26 @@ signoff:
 	  done; \
 	}; \
 	run_steps first $(RELEASE_FIRST); \
-	echo "== lanes: sign-off ($(LANES_DIR)/signoff.log) and views ($(LANES_DIR)/views.log), side by side"; \
+	echo "== lanes: sign-off ($(LANES_DIR)/signoff.log), release bars ($(LANES_DIR)/release.log) and views ($(LANES_DIR)/views.log), side by side"; \
 	run_steps signoff $(RELEASE_SIGNOFF_LANE) > $(LANES_DIR)/signoff.log 2>&1 & \
+	run_steps release $(RELEASE_BARS_LANE) > $(LANES_DIR)/release.log 2>&1 & \
 	run_steps views $(RELEASE_VIEW_LANE) > $(LANES_DIR)/views.log 2>&1 & \
 	wait; \
-	cat $(LANES_DIR)/signoff.log $(LANES_DIR)/views.log; \
-	for lane in first signoff views; do cat $(LANES_DIR)/$$lane.txt 2>/dev/null; done > build/signoff/steps.txt; \
+	cat $(LANES_DIR)/signoff.log $(LANES_DIR)/release.log $(LANES_DIR)/views.log; \
+	for lane in first signoff release views; do cat $(LANES_DIR)/$$lane.txt 2>/dev/null; done > build/signoff/steps.txt; \
 	run_steps last $(RELEASE_LAST); \
 	failed=$$(grep -c -v '^PASS ' build/signoff/steps.txt); \
 	missing=$$(( $(words $(RELEASE_STEPS)) - $$(wc -l < build/signoff/steps.txt) )); \
 	echo "== release run"; cat build/signoff/steps.txt; \
-	for log in $(SIGNOFF_LOGS); do tail -1 $$log 2>/dev/null || echo "no sign-off log $$log"; done; \
+	for log in $(SIGNOFF_LOGS) $(RELEASE_LOGS); do tail -1 $$log 2>/dev/null || echo "no sign-off log $$log"; done; \
 	echo "signoff: $$(( $(words $(RELEASE_STEPS)) - failed - missing )) steps passed, $$((failed + missing)) failed"; \
 	test $$failed -eq 0 && test $$missing -eq 0
+
+# One level's release bars, on the figures that its recorded run wrote
+$(RELEASE_RUNS): release_%:
+	@mkdir -p build/signoff
+	@signoff run $(call level_config,$*) --release --out build/signoff/release-$* -j $(THREADS) \
+	  > build/signoff/release-$*.log 2>&1; status=$$?; tail -1 build/signoff/release-$*.log; exit $$status
 
 # One revision's sign-off run, recorded into runs/signoff.csv
 $(SIGNOFF_RUNS): signoff_%:
@@ -225,36 +250,37 @@ doc_picture: $(BUILD)/final/$(DESIGN).png $(BUILD)/congestion_corner.png
 	convert $(BUILD)/final/$(DESIGN).png -colors 64 -define png:exclude-chunks=date,time PNG8:doc/images/$(DESIGN).png
 	convert $(BUILD)/congestion_corner.png -colors 64 -define png:exclude-chunks=date,time PNG8:doc/images/congestion_corner.png
 
-# Worst paths of every revision's and the grade's sign-off run, and their short record
+# Worst paths of every revision's, the grade's and the derivative's sign-off run, and their short record
 # (build/signoff/worst_paths.rst, which runs/worst_paths.rst is a copy of)
 REVISION_LABELS := base=A eco1=B eco2=C
-WORST_PATHS_RUNS = $(foreach rev,$(REVISIONS),build/signoff/$(DESIGN)-$(rev)) $(GRADE_SIGNOFF)
+WORST_PATHS_RUNS = $(foreach rev,$(REVISIONS),build/signoff/$(DESIGN)-$(rev)) $(GRADE_SIGNOFF) $(L8_SIGNOFF)
 .PHONY: worst_paths_all
 worst_paths_all:
 	@status=0; for run in $(WORST_PATHS_RUNS); do \
 	  echo "worst paths of $$run"; \
 	  $(MAKE) --no-print-directory worst_paths WORST_PATHS_RUN=$$run \
-	    $$(case $$run in *$(GRADE)) echo MODE_SDC_DIR=$(GRADE_SDC_DIR) LEVEL_SETTINGS=$(GRADE_SETTINGS);; esac) || status=1; \
+	    $$(case $$run in *$(GRADE)) echo MODE_SDC_DIR=$(GRADE_SDC_DIR) LEVEL_SETTINGS=$(GRADE_SETTINGS);; \
+	      *$(L8)) echo LEVEL_SETTINGS=$(L8_SETTINGS) LANES=$(L8_LANES);; esac) || status=1; \
 	done; \
 	[ $$status -eq 0 ] && python3 flow/worst_paths_excerpt.py \
 	  $(foreach pair,$(REVISION_LABELS),--run $(word 2,$(subst =, ,$(pair)))=build/signoff/$(DESIGN)-$(word 1,$(subst =, ,$(pair)))) \
-	  --run $(GRADE)=$(GRADE_SIGNOFF) \
+	  --run $(GRADE)=$(GRADE_SIGNOFF) --run $(L8)=$(L8_SIGNOFF) \
 	  --build "the build of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" --out build/signoff/worst_paths.rst
 
-# Short excerpt of the four sign-off logs: every check's verdict line, the notes that qualify a
+# Short excerpt of the recorded and the release runs' logs: every check's verdict line, the notes that qualify a
 # result, the figures and the verdict (build/signoff/signoff_excerpt.txt)
 .PHONY: signoff_excerpt
 signoff_excerpt:
 	@{ echo "Generated by make signoff_excerpt: lines of the sign-off logs of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
 	  echo "selected with grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures:)|^ +(note|fail|error)'."; \
-	  for log in $(SIGNOFF_LOGS); do \
+	  for log in $(SIGNOFF_LOGS) $(RELEASE_LOGS); do \
 	    echo; echo "== $$log ($$(head -1 $$log 2>/dev/null))"; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures:)|^ +(note|fail|error)' $$log 2>/dev/null || echo "no sign-off log $$log"; \
 	  done; } > build/signoff/signoff_excerpt.txt; \
-	for log in $(SIGNOFF_LOGS); do grep -q '^SIGNOFF' $$log 2>/dev/null || exit 1; done; \
+	for log in $(SIGNOFF_LOGS) $(RELEASE_LOGS); do grep -q '^SIGNOFF' $$log 2>/dev/null || exit 1; done; \
 	echo "signoff_excerpt: build/signoff/signoff_excerpt.txt"
 
-# Targets against the measured figures of A, B, C and the grade (build/signoff/release_table.md), from the
+# Targets against the measured figures of A, B, C, the grade and the derivative (build/signoff/release_table.md), from the
 # reports of this build and the outcome of the steps before it
 .PHONY: release_table
 release_table:

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Writes what the 1.25 GHz speed grade costs against revision C at 1.125 GHz, from one build:
-standard cells by threshold voltage (the final DEF's components, fillers and taps left out),
-cell area, leakage and the power of the workload at TT, and IR drop (each sign-off run's
-report.json). A figure that is missing is an error, never a blank.
+"""Writes what a level (the 1.25 GHz speed grade, the eight-lane derivative) costs against revision C,
+from one build: standard cells by threshold voltage and SRAM macros (the final DEF's components,
+fillers and taps left out), cell and macro area, leakage and the power of the workload at TT, and IR
+drop (each sign-off run's report.json). A figure that is missing is an error, never a blank.
 
 Usage: grade_cost.py --run LABEL=RUN_DIR=FINAL_DEF (twice, the reference first) --name BUILD --out FILE
 """
@@ -22,6 +22,7 @@ class Missing(Exception):
 
 def cells_by_vt(def_path):
     counts = {vt: 0 for vt, _ in VTS}
+    macros = 0
     inside = False
     try:
         with open(def_path) as handle:
@@ -37,6 +38,9 @@ def cells_by_vt(def_path):
                 master = match.group(1)
                 if master.startswith(("FILLER", "TAPCELL")):
                     continue
+                if master.startswith("fake"):
+                    macros += 1
+                    continue
                 vt = re.search(r"_ASAP7_75t_(R|L|SL)$", master)
                 if vt:
                     counts[vt.group(1)] += 1
@@ -44,7 +48,7 @@ def cells_by_vt(def_path):
         raise Missing(f"{def_path}: {error}")
     if not inside or sum(counts.values()) == 0:
         raise Missing(f"{def_path}: no standard cells in COMPONENTS")
-    return counts
+    return counts, macros
 
 
 class Run:
@@ -58,7 +62,7 @@ class Run:
                 self.figures = json.load(handle)["figures"]
         except (OSError, ValueError, KeyError) as error:
             raise Missing(f"{self.run}/report.json: {error}")
-        self.vts = cells_by_vt(self.def_path)
+        self.vts, self.macros = cells_by_vt(self.def_path)
         placed = self.figure("placed_cells")
         if sum(self.vts.values()) != placed:
             raise Missing(f"{self.def_path}: {sum(self.vts.values())} standard cells, sign-off placed {placed}")
@@ -94,6 +98,8 @@ def main():
         row("standard cells, all", lambda r: sum(r.vts.values()), 0, "")
         row("SLVT share of cells", lambda r: 100.0 * r.vts["SL"] / sum(r.vts.values()), 2, "%")
         row("standard-cell area", lambda r: r.figure("cell_area_um2"), 1, "um2")
+        row("SRAM macros", lambda r: r.macros, 0, "")
+        row("SRAM macro area", lambda r: r.figure("macro_area_um2"), 1, "um2")
         row("power in the workload, TT", lambda r: r.figure("power_mw"), 3, "mW")
         row("of it, the SRAMs (placeholder figures)", lambda r: r.figure("macro_power_mw"), 3, "mW")
         row("of it, the rest", lambda r: r.figure("power_mw") - r.figure("macro_power_mw"), 3, "mW")

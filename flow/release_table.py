@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the table of targets against the measured figures of revisions A, B and C and of the
-1.25 GHz speed grade (level ermine_swc_1250).
+"""Writes the table of targets against the measured figures of revisions A, B and C, of the
+1.25 GHz speed grade (level ermine_swc_1250) and of the eight-lane derivative (level ermine_swc_l8).
 
 Every figure comes from one release build: the sign-off reports (build/signoff/DESIGN-REV/report.json),
 the project's own checks of each revision and of the grade, the layout reports of the flow and the ECO stages, the
@@ -13,8 +13,8 @@ import json
 import re
 import sys
 
-REVISIONS = [("A", "base"), ("B", "eco1"), ("C", "eco2"), ("1.25 GHz", "grade")]
-GRADE = "1250"
+REVISIONS = [("A", "base"), ("B", "eco1"), ("C", "eco2"), ("1.25 GHz", "grade"), ("eight lanes", "l8")]
+LEVEL_SUFFIX = {"grade": "1250", "l8": "l8"}
 
 
 class Missing(Exception):
@@ -39,13 +39,15 @@ def find(pattern, path, group=1):
 class Revision:
     def __init__(self, build, label, rev, design):
         self.label, self.rev = label, rev
-        if rev == "grade":
-            self.layout = f"{build}/{design}_{GRADE}"
-            self.run = f"{build}/signoff/{design}_{GRADE}"
+        if rev in LEVEL_SUFFIX:
+            self.layout = f"{build}/{design}_{LEVEL_SUFFIX[rev]}"
+            self.run = f"{build}/signoff/{design}_{LEVEL_SUFFIX[rev]}"
         else:
             self.layout = f"{build}/{design}" if rev == "base" else f"{build}/{design}_{rev}"
             self.run = f"{build}/signoff/{design}-{rev}"
         self.checks = f"{build}/checks" if rev == "base" else f"{self.layout}/checks"
+        # The ECO revisions keep the base's floorplan and macros
+        self.floorplan = f"{build}/{design}/reports" if rev.startswith("eco") else f"{self.layout}/reports"
         self.report = json.loads(text(f"{self.run}/report.json"))
         self.stage_report = f"{self.layout}/reports/eco.rpt" if rev.startswith("eco") else f"{self.layout}/reports/final.rpt"
 
@@ -57,11 +59,12 @@ class Revision:
     def ps(self, name):
         return f"{self.figure(name) * 1000:+.1f}"
 
-    def verdict(self):
-        log = text(f"{self.run}.log").strip().splitlines()
+    def verdict(self, log_file=None):
+        log_file = log_file or f"{self.run}.log"
+        log = text(log_file).strip().splitlines()
         if not log or not log[-1].startswith("SIGNOFF"):
-            raise Missing(f"{self.run}.log: no verdict line")
-        return log[-1].split(";")[0]
+            raise Missing(f"{log_file}: no verdict line")
+        return log[-1].split(";")[0].split(":")[0]
 
     def stage_slack(self, group):
         return find(rf"^== {re.escape(group)}: slack (-?[0-9.]+) ps", f"{self.run}/worst_paths_SS_func.txt")
@@ -95,7 +98,7 @@ def main():
         def eco_change(revision):
             if revision.rev == "base":
                 return "n/a"
-            if revision.rev == "grade":
+            if revision.rev in LEVEL_SUFFIX:
                 return "n/a (a new implementation)"
             start = int(find(r"^cells in the start database[^:]*: (\d+)", revision.stage_report))
             added, moved, removed = (int(revision.figure(name)) for name in ("cells_added", "cells_moved", "cells_removed"))
@@ -117,6 +120,11 @@ def main():
 
         rows = [
             ("sign-off", "SIGNOFF PASS", each(lambda r: f"`{r.verdict()}`")),
+            ("release bars (--release)", "SIGNOFF PASS",
+             each(lambda r: f"`{r.verdict(f'{args.build}/signoff/release-{r.rev}.log')}`, {step('release_' + r.rev)}")),
+            ("edge lanes / macros", "10 / 20; 8 / 16 for the derivative",
+             each(lambda r: "{} / {}".format(find(r"^fit: (\d+) lanes", f"{r.floorplan}/macros.rpt"),
+                                             find(r"^macros\s+(\d+)$", f"{r.layout}/synth/summary.txt")))),
             ("core clock clk, func", "0.888 ns; 0.800 ns for the grade", each(lambda r: f"{r.figure('period_ns'):.3f} ns")),
             ("setup at SS, func (5% OCV)", ">= 0", each(lambda r: f"{r.ps('setup_slack_func_SS_ns')} ps")),
             ("setup at TT / FF, func", ">= 0", each(lambda r: f"{r.ps('setup_slack_func_TT_ns')} / {r.ps('setup_slack_func_FF_ns')} ps")),
@@ -129,10 +137,16 @@ def main():
             ("ECO cells added / moved / removed", "at most 1% of the start", each(eco_change)),
             ("throughput", "a round every 256 cycles", each(lambda r: f"{r.figure('bench_round_cycles'):.0f} cycles")),
             ("round latency, uncontended", "at most 270 cycles", each(lambda r: f"{r.figure('bench_round_latency_cycles'):.0f} cycles")),
-            ("cells: synthesis / placed", "about 50,000, at most 100,000",
+            ("cells: synthesis / placed", "about 50,000, at most 100,000; at most 82,000 for the derivative",
              each(lambda r: f"{r.figure('synth_cells'):,} / {r.figure('placed_cells'):,}")),
-            ("die (bounding box of the L)", "at most 46,840 um2", each(lambda r: f"{r.figure('die_area_um2'):,.1f} um2")),
-            ("utilization on the L (flow)", "45% at the start",
+            ("die (bounding box of the L)", "at most 46,840 um2; 38,665 for the derivative",
+             each(lambda r: f"{r.figure('die_area_um2'):,.1f} um2")),
+            ("outline: bounding box, notch corner", "fixed before synthesis",
+             each(lambda r: "{} x {} um, ({}, {})".format(*find(r"^die bounding box\s+([0-9.]+) x\s+([0-9.]+) um", f"{r.floorplan}/floorplan.rpt", None),
+                                                         *find(r"^notch\s.*corner at \(([0-9.]+), ([0-9.]+)\)", f"{r.floorplan}/floorplan.rpt", None)))),
+            ("utilization on the L at the start (synthesis and scan)", "45%",
+             each(lambda r: find(r"^utilization on the L\s+([0-9.]+ %)", f"{r.floorplan}/floorplan.rpt"))),
+            ("utilization on the L (flow, final)", "",
              each(lambda r: find(r"^utilization on the L\s+([0-9.]+ %)", r.stage_report))),
             ("SLVT share", "at most 28% of cells",
              each(lambda r: find(r"^PASS slvt_share: \d+ of \d+ cells are SLVT, ([0-9.]+ %)", r.checks + "/slvt_share/slvt_share.log"))),
@@ -159,7 +173,8 @@ def main():
         return 1
 
     lines = [f"<!-- Generated by flow/release_table.py from {args.name}. -->",
-             "| target | goal | A, base | B, ECO 1 | C, ECO 2 | 1.25 GHz grade (C's function) |", "|---|---|---|---|---|---|"]
+             "| target | goal | A, base | B, ECO 1 | C, ECO 2 | 1.25 GHz grade (C's function) | eight-lane derivative (C's function) |",
+             "|---|---|---|---|---|---|---|"]
     for name, goal, values in rows:
         lines.append(f"| {name} | {goal} | " + " | ".join(values) + " |")
     with open(args.out, "w") as handle:
