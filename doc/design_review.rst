@@ -203,3 +203,56 @@ each is covered:
      - The grade builds in build/ermine_swc_1250/, and its ``[frozen]`` table starts from its own filled database.
      - the grade's frozen check in its sign-off run; A, B and C rebuilt at the release commit with release 1.1's
        checksums (runs/release_1.2.rst)
+
+Review of the eight-lane derivative
+-----------------------------------
+
+A fifth review read the plan of the eight-lane derivative (level ``ermine_swc_l8``, revision C's function with eight
+edge lanes and 16 macros in its own, smaller L) against the released make rules, floorplan, macro, pin and hand-off
+scripts, own checks and locked bench. Its four findings and where each is covered:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The outline first planned, 241.0 x 160.65 um, is off the floorplan script's grid (widths and x in steps of
+       0.432 um, heights and y in steps of 0.54 um), so the floorplan stage stops with an off-grid error, and snapping
+       the height up gives 38,790.7 um2, over the die goal.
+     - high
+     - 241.056 x 160.38 um (558 by 297 steps), notch corner at (160.704, 96.12) um, notch 80.352 x 64.26 um, die
+       38,660.6 um2 against a goal of at most 38,665 um2, set in the level's settings (flow/ermine_swc_l8.tcl).
+     - the derivative's floorplan stage and floorplan check (outline as fixed, 44.5% on the L from synthesis and scan);
+       the die-area goal in its sign-off run (runs/derivative.rst)
+   * - D2
+     - ``LANES = 8`` set only in the level's sources and design description never reaches make, whose ``LANES ?= 10``
+       feeds synthesis, equivalence, the reset simulation and the hand-off check, so the level is synthesized at ten
+       lanes; set only in make, the RTL default stays 10, which the locked bench elaborates.
+     - high
+     - Both. The level's patch (levels/ermine_swc_l8/lanes.patch, after both ECO patches) sets the top's ``LANES``
+       default to 8 and its design description sets ``ERMINE_LANES`` to 8; its make variables (flow/derivative.mk)
+       carry ``LANES=8`` into every sub-make.
+     - the derivative's synthesis summary (16 macros) and netlist (512-bit ``dec_rdata``); the locked bench
+       (``PARAM`` reads 8), gate simulation and equivalence in its sign-off run; ``make l8_equiv``; its reset
+       simulation (``LANES=8``) and hand-off check (523 notch pins)
+   * - D3
+     - The hand-off check's failing case is release 1.0's ten-lane abstract, whose notch pins lie elsewhere and whose
+       macro is ``ermine_swc``, so on the derivative the check finds no notch pins or no macro of the renamed cell, and
+       the step that must see the check reject it fails.
+     - medium
+     - Each level has its own failing case. The derivative's is its own abstract with its notch pins cut short of the
+       edge (tests/cases/); A, B, C and the grade keep release 1.0's.
+     - ``make l8_handoff``: the check rejects the derivative's case and passes its views
+   * - D4
+     - The own checks write into fixed folders (build/checks, build/checks_work) and read revision A's sign-off report
+       for IR drop, so the derivative's checks would overwrite A's results and report A's drop.
+     - low
+     - The derivative's checks read its own databases and sign-off report and write into build/ermine_swc_l8/checks
+       and checks_work.
+     - ``make l8_checks`` in the release run (floorplan check, 12 chains, reset simulation, SLVT share, clock tree, IR
+       drop of its own run), beside A's unchanged results

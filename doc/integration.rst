@@ -195,3 +195,55 @@ belong to the grade alone and do not mix with revision C's, whose cells, placeme
   differences from the picks span the least and states the middle of that span as an offset in its comments; the
   budgets against that clock carry it, less at inputs and more at outputs. In the development build that was so for
   ``clk`` in the grade's shift view, and the release record gives the views as built.
+
+Eight-lane derivative
+---------------------
+
+The derivative (level ``ermine_swc_l8``) is revision C's function with eight edge lanes and 16 macros in its own,
+smaller L: a 241.056 x 160.38 um bounding box less the 80.352 x 64.26 um north-east corner, with the notch's inner
+corner at (160.704, 96.12) um. ``make l8_handoff`` writes its views into ``build/ermine_swc_l8/handoff`` with the same
+kinds of file and checks as the block's. Every view names the cell ``ermine_swc_l8`` (``ermine_swc_l8.gds``,
+``ermine_swc_l8.lef``, ``ermine_swc_l8.v``, ``ermine_swc_l8.spef``, ``ermine_swc_l8_SS.lib`` and likewise at TT and FF,
+``ermine_swc_l8_func.sdc`` and ``ermine_swc_l8_shift.sdc``), so that it can sit beside the ten-lane block on one chip.
+The layout inside is built as ``ermine_swc`` and renamed at hand-off, and the hand-off check compares the cell name and
+the pins across the views and the renamed stream's shapes with the signed-off stream's.
+
+At its ports the derivative is revision C with ``LANES = 8``:
+
+- ``dec_rdata`` has 512 bits, lane ``l`` at ``[64l+63:64l]`` for lanes 0 to 7, and ``dec_raddr``, ``dec_ren``,
+  ``dec_round_done`` and ``dec_round_slot`` are the block's. A round is 2,048 edges every 256 cycles, with the
+  round-done pulse 268 cycles after the last measurement.
+- ``PARAM`` reads 8. Map windows of lanes 8 to 15 (``paddr[14:11]`` of 8 or more, ``0x4000`` to ``0x7FFF``) answer
+  PSLVERR with no effect, as doc/interface.rst gives for lanes at or above ``LANES``. ``SATURATION`` holds eight flags,
+  and its bits 31 to 8 read 0.
+- Clocks, budgets, drivers, loads, resets, supplies on M9, and signals on M1 to M7 are the block's. The twelve scan
+  chains hold 764 or 765 elements each (chain 0 with its lockup latch), as the derivative's ``scan_chains.txt`` lists.
+
+Pins are placed by the block's rule. Positions along an edge are pin centres in um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - edge
+     - layer
+     - order
+   * - west (x = 0.15)
+     - M4
+     - Readout lane 0 at the north, each lane ``g`` from south to north as in the block: lane 0 spans y = 142.04 to
+       156.78 and lane 7 y = 3.61 to 18.30, at a lane pitch of 19.78 um. ``ro_close`` at y = 80.17.
+   * - notch, vertical inner edge (x = 160.304 to 160.704)
+     - M6
+     - From the inner corner going north: ``dec_ren`` (y = 99.22), ``dec_raddr[0..6]`` (99.47 to 100.75), then
+       ``dec_rdata[0..255]`` ascending (lanes 0 to 3, 101.01 to 157.26).
+   * - notch, horizontal inner edge (y = 95.720 to 96.120)
+     - M5
+     - From the inner corner going east: ``dec_round_done`` (x = 164.22), ``dec_round_slot[0..1]`` (165.23, 166.19),
+       then ``dec_rdata[256..511]`` ascending (lanes 4 to 7, 184.67 to 238.00), each lane above its bank.
+   * - south (y = 0.15)
+     - M5
+     - From the west: the APB ports in the block's order (x = 3.13 to 29.87), ``scan_en``, ``scan_in[11..0]``,
+       ``scan_out[11..0]`` (30.20 to 38.84), then ``rst_n`` (131.39) and ``clk`` (132.40), just east of south map 7.
+
+The middle of the south edge, where the block has ``clk`` and ``rst_n``, lies under south map 7 in the derivative, so
+the two pins stand at the nearest stretch of edge clear of the macros. The derivative's abstract gives every position.

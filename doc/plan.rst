@@ -269,3 +269,60 @@ The grade closed with the first two levers: synthesis at 800 ps and the block's 
 Its sign-off run has 67.7 ps of setup slack at SS and 10.3 ps of hold at FF, with 0.33% of its cells SLVT; no RTL move
 was needed, so its RTL is revision C's. The margins by stage, the runs and the cost against revision C are in the
 record of the grade's closure (runs/speed_grade.rst).
+
+Eight-lane derivative
+---------------------
+
+Level ``ermine_swc_l8`` is the block at the specification's planned size: revision C's function with ``LANES = 8``,
+so 8 map SRAMs (``fakeram_256x64``), 8 weight banks (``fakeregfile_128x64``), a 256-to-16 gather crossbar and 2,048
+edges a round for a decoder that reads 512 bits a cycle. The top stays ``ermine_swc``, since the locked bench
+instantiates it without parameters, so the level's patch (levels/ermine_swc_l8/lanes.patch, after both ECO patches)
+sets the RTL default to 8, its design description sets the bench's ``ERMINE_LANES`` to 8, and its make variables
+(flow/derivative.mk) carry ``LANES=8`` into synthesis, layout, equivalence, own checks and hand-off views. The
+pipeline does not depend on the lane count, so the latency stays 268 cycles. Clocks, modes, port budgets, uncertainty,
+OCV, scan, layers, grid, SLVT share and IR drop limit are the 1.125 GHz block's. The level builds in
+build/ermine_swc_l8/ with the block's stage scripts and its own settings (flow/ermine_swc_l8.tcl).
+
+The outline is an L of the block's shape, fixed before synthesis and sized from the ten-lane areas scaled to eight
+lanes. Widths and x lie on 0.432 um steps and heights and y on 0.54 um (two rows), as the floorplan script requires:
+
+================================= ====================== ======================
+figure                            ten-lane block         derivative
+================================= ====================== ======================
+bounding box                      265.248 x 176.58 um    241.056 x 160.38 um
+notch (a third by 40%)            88.56 x 70.74 um       80.352 x 64.26 um
+notch corner                      (176.688, 105.84) um   (160.704, 96.12) um
+die, bounding box (goal)          46,837.5 um2 (46,840)  38,660.6 um2 (38,665)
+core of the L (1.08 um margin)    39,623.1 um2           32,634.7 um2
+estimate: cells, scan, macros                            6,100, 700, 7,865 um2
+start on the L, estimate                                 44.9%
+start on the L, measured          44.7%                  44.5% (5,963.5 + 703.1 + 7,865.1 um2)
+================================= ====================== ======================
+
+The measured start comes from the derivative's synthesis (40,762 cells) and the scan flops that replace its 9,171
+registers, as the floorplan stage reports it.
+
+Floorplan. The scripts place by query, with no position written for the level. Maps 0 to 3 stand in the north row and 4
+to 7 in the south row, pins facing west, east of a crossbar column of 37.92 um (3,000 um2 of crossbar at a density of
+0.5 over the core's height). The north row ends 29.74 um short of the notch's vertical inner edge. The eight banks stand
+in two rows of four under the notch's horizontal inner edge, from x = 184.54 um, with the 8 um read-data strip between
+them and the notch. The band between the map rows is 70.22 um high (86.42 um in the block), and the crossbar has 16
+ports against 20, so congestion scales with it.
+
+Pins. Readout (113) is on the west edge as in the block, at a lane pitch of 19.78 um. The decoder port has 523 pins
+(``dec_rdata`` 512, ``dec_raddr`` 7, ``dec_ren``, ``dec_round_done`` and ``dec_round_slot`` 2): 264 on the vertical
+inner edge (M6) and 259 on the horizontal one (M5), at a pitch of about 0.22 um, reaching the edge of the L. APB and
+scan are in the south-west. The middle of the south edge (120.53 um) lies under south map 7, so the pin script moves
+``clk`` and ``rst_n`` to the nearest stretch of edge clear of every macro's keep-out and pin channel, 131.4 and 132.4
+um, just east of map 7. There the port buffer and the reset synchronizer sit in open rows rather than among the map's
+pin wires and hold buffers, and the trunk to the root of the tree in the middle of the L rises through open rows beside
+the bank block. The order on each edge follows the block's rule and is listed in doc/integration.rst.
+
+Grid, tree, scan and fill are the block's scripts. At the block's M8 offset a VSS strap ran 0.95 um under the notch's
+horizontal inner edge and broke M8 spacing to the notch's obstruction, so the derivative sets its M8 straps half a pitch
+up (offset 4.7 um) and the nearest lies 2.5 um under the edge. Scan has 12 chains of 764 or 765 flops.
+
+Margins at sign-off (runs/derivative.rst): 132.3 ps of setup at SS and 10.1 ps of hold at FF in the functional mode,
+0.93% of cells SLVT, 32.7 ps of ``clk`` skew at SS against the tree's 44 ps, and 2.22% of static IR drop. The
+derivative's stages keep more slack than revision C's, because its magnitude limit and rounding are synthesized in
+place, not added by ECO to a routed layout.
