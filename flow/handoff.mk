@@ -1,6 +1,9 @@
 # Hand-off views of the routed block, included by the Makefile after flow/flow.mk
 
 HANDOFF_DIR := $(LAYOUT_DIR)/handoff
+# Cell name of every view. A level may hand off under another name than its layout's.
+HANDOFF_CELL ?= $(DESIGN)
+export HANDOFF_CELL
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_ENV := RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
@@ -18,15 +21,21 @@ define handoff_run
 	  { grep -h 'FLOW ERROR' $(HANDOFF_WORK)/logs/$(@F).log || tail -20 $(HANDOFF_WORK)/logs/$(@F).log; exit 1; }
 endef
 
-# Streams, netlist and extraction of the final layout, as they are
-GDS_VIEW := $(HANDOFF_DIR)/$(DESIGN).gds
-LAYOUT_VIEWS := $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef
+# Streams, netlist and extraction of the final layout, as they are or with the cell renamed
+GDS_VIEW := $(HANDOFF_DIR)/$(HANDOFF_CELL).gds
+LAYOUT_VIEWS := $(HANDOFF_DIR)/$(HANDOFF_CELL).v $(HANDOFF_DIR)/$(HANDOFF_CELL).spef
 
-$(GDS_VIEW): $(GDS_FILE)
-	$(call handoff_run,cp $< $@)
+ifeq ($(HANDOFF_CELL),$(DESIGN))
+handoff_copy = cp $(1) $(2)
+else
+handoff_copy = $(KLAYOUT_PYTHON) flow/handoff_rename.py --from $(DESIGN) --to $(HANDOFF_CELL) $(1) $(2)
+endif
 
-$(LAYOUT_VIEWS): $(HANDOFF_DIR)/%: $(LAYOUT_DIR)/11_finish.odb
-	$(call handoff_run,cp $(FINAL_DIR)/$* $@)
+$(GDS_VIEW): $(GDS_FILE) flow/handoff_rename.py
+	$(call handoff_run,$(call handoff_copy,$<,$@))
+
+$(LAYOUT_VIEWS): $(HANDOFF_DIR)/$(HANDOFF_CELL).%: $(LAYOUT_DIR)/11_finish.odb flow/handoff_rename.py
+	$(call handoff_run,$(call handoff_copy,$(FINAL_DIR)/$(DESIGN).$*,$@))
 
 # One SDC a mode, with the files that the mode sources folded in. Port budgets count from
 # the mean clock arrival, which a sign-off helper finds on the routed block. The view names
@@ -34,7 +43,7 @@ $(LAYOUT_VIEWS): $(HANDOFF_DIR)/%: $(LAYOUT_DIR)/11_finish.odb
 MODES := func shift
 SDC_CORNERS := SS TT FF
 SDC_HELPER := $(SIGNOFF_HELPER_DIR)/sdc.tcl
-SDC_VIEWS := $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
+SDC_VIEWS := $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(HANDOFF_CELL)_$(mode).sdc)
 SDC_LIBERTY := $(foreach corner,$(SDC_CORNERS),$(foreach vt,RVT LVT SLVT,$(foreach group,$(CELL_GROUPS), \
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_2*.lib*)))) $(MACRO_LIBS)
 SDC_LAYOUT := $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef
@@ -61,12 +70,12 @@ $(ARRIVALS_DIR)/%.done: $(HANDOFF_WORK)/sdc_%.sha256
 # when their inputs change
 .SECONDARY: $(foreach mode,$(MODES),$(HANDOFF_WORK)/sdc_$(mode).sha256 $(ARRIVALS_DIR)/$(mode).done)
 
-$(SDC_VIEWS): $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/sdc_%.sha256 $(ARRIVALS_DIR)/%.done
+$(SDC_VIEWS): $(HANDOFF_DIR)/$(HANDOFF_CELL)_%.sdc: $(HANDOFF_WORK)/sdc_%.sha256 $(ARRIVALS_DIR)/%.done
 	$(call handoff_run,$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_CORNERS="$(SDC_CORNERS)" HANDOFF_HELPER=$(SDC_HELPER) \
 	  HANDOFF_ARRIVALS_DIR=$(ARRIVALS_DIR) openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_sdc.tcl)
 
 # Abstract
-ABSTRACT_VIEW := $(HANDOFF_DIR)/$(DESIGN).lef
+ABSTRACT_VIEW := $(HANDOFF_DIR)/$(HANDOFF_CELL).lef
 
 $(HANDOFF_WORK)/abstract.sha256: $(LAYOUT_DIR)/11_finish.odb FORCE
 	$(call stamp,$(FINAL_DIR)/$(DESIGN).odb $(firstword $(LEF_FILES)) flow/handoff_lef.tcl $(FLOW_COMMON),$(LAYOUT_SETTINGS))
@@ -76,7 +85,7 @@ $(ABSTRACT_VIEW): $(HANDOFF_WORK)/abstract.sha256
 
 # Timing views, one session a corner. Their constraints are the functional mode's with
 # the set_driving_cell lines taken out, generated into the work folder.
-TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_CELL)_$(corner).lib)
 VIEW_SOURCES := $(sort $(MODE_SDC_DIR)/func.sdc constraints/func.sdc) $(wildcard constraints/*.tcl)
 VIEW_SDC_DIR := $(HANDOFF_WORK)/constraints
 VIEW_SDC := $(VIEW_SDC_DIR)/$(patsubst constraints/%,%,$(MODE_SDC_DIR)/func.sdc)
@@ -92,7 +101,7 @@ $(HANDOFF_WORK)/timing.sha256: $(LAYOUT_DIR)/11_finish.odb FORCE
 	$(call stamp,$(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef flow/handoff.tcl $(FLOW_COMMON) \
 	  $(VIEW_SOURCES) $(VIEW_LIBERTY),$(LAYOUT_SETTINGS))
 
-$(TIMING_VIEWS): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/timing.sha256 | $(VIEW_SDC)
+$(TIMING_VIEWS): $(HANDOFF_DIR)/$(HANDOFF_CELL)_%.lib: $(HANDOFF_WORK)/timing.sha256 | $(VIEW_SDC)
 	$(call handoff_run,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(VIEW_SDC) $(PNR) flow/handoff.tcl)
 
 # Manifest: each view, its sha256 and the command that wrote it
@@ -134,7 +143,7 @@ ABSTRACT_BAD := $(ABSTRACT_BAD_DIR)/rejected.txt
 
 $(ABSTRACT_BAD): $(ABSTRACT_BAD_CASE) $(HANDOFF_CHECK)
 	@rm -rf $(ABSTRACT_BAD_DIR); mkdir -p $(ABSTRACT_BAD_DIR)/views $(ABSTRACT_BAD_DIR)/work
-	@cp $(ABSTRACT_BAD_CASE) $(ABSTRACT_BAD_DIR)/views/$(DESIGN).lef
+	@cp $(ABSTRACT_BAD_CASE) $(ABSTRACT_BAD_DIR)/views/$(HANDOFF_CELL).lef
 	@for view in $(notdir $(TIMING_VIEWS)); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(ABSTRACT_BAD_DIR)/views/; done
 	@ln -s $(abspath $(HANDOFF_WORK))/technology.lef $(ABSTRACT_BAD_DIR)/work/
 	@HANDOFF_DIR=$(ABSTRACT_BAD_DIR)/views HANDOFF_WORK=$(ABSTRACT_BAD_DIR)/work HANDOFF_DEF=$(FINAL_DIR)/$(DESIGN).def \
@@ -225,15 +234,15 @@ SDC_BAD_CASES := $(wildcard tests/cases/handoff_sdc_*.sed)
 SDC_BAD_DIR := $(HANDOFF_WORK)/sdc_bad
 
 .PHONY: handoff_sdc_bad
-handoff_sdc_bad: $(SLACK_DIR)/mode_func_SS.txt $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(LAYOUT_VIEWS)
+handoff_sdc_bad: $(SLACK_DIR)/mode_func_SS.txt $(HANDOFF_DIR)/$(HANDOFF_CELL)_func.sdc $(LAYOUT_VIEWS)
 	@test -n "$(SDC_BAD_CASES)" || { echo "FAIL no bad SDC views in tests/cases"; exit 1; }
 	@rejected=0; \
 	for case in $(SDC_BAD_CASES); do \
 	  name=$$(basename $$case .sed); folder=$(abspath $(SDC_BAD_DIR))/$$name; \
 	  rm -rf $$folder; mkdir -p $$folder/views $$folder/slack/session; \
-	  ln -s $(abspath $(HANDOFF_DIR))/$(DESIGN).v $(abspath $(HANDOFF_DIR))/$(DESIGN).spef $$folder/views/; \
-	  sed -f $$case $(HANDOFF_DIR)/$(DESIGN)_func.sdc > $$folder/views/$(DESIGN)_func.sdc; \
-	  if cmp -s $$folder/views/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc; then \
+	  ln -s $(abspath $(LAYOUT_VIEWS)) $$folder/views/; \
+	  sed -f $$case $(HANDOFF_DIR)/$(HANDOFF_CELL)_func.sdc > $$folder/views/$(HANDOFF_CELL)_func.sdc; \
+	  if cmp -s $$folder/views/$(HANDOFF_CELL)_func.sdc $(HANDOFF_DIR)/$(HANDOFF_CELL)_func.sdc; then \
 	    echo "$$name: the case changes nothing in the view"; continue; fi; \
 	  ln -s $(abspath $(SLACK_DIR))/mode_func_SS.txt $$folder/slack/; \
 	  ( cd $$folder/slack/session && HANDOFF_SLACK_SOURCE=view HANDOFF_MODE=func HANDOFF_CORNER=SS \

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 set corner $::env(HANDOFF_CORNER)
 set view_sdc $::env(HANDOFF_SDC)
 set handoff_dir $::env(HANDOFF_DIR)
+set handoff_cell $::env(HANDOFF_CELL)
 file mkdir $handoff_dir
 
 # Only this corner's Liberty is loaded, so that no other corner can
@@ -33,7 +34,7 @@ read_spef $results_dir/final/$design.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-set lib_file $handoff_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file.new
+set lib_file $handoff_dir/${handoff_cell}_$corner.lib
+write_timing_model -library_name ${handoff_cell}_$corner -cell_name $handoff_cell $lib_file.new
 file rename -force $lib_file.new $lib_file
 puts "Timing view: $lib_file"

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
+set handoff_cell $::env(HANDOFF_CELL)
 set def_file $::env(HANDOFF_DEF)
 set lanes $::env(LANES)
 set corners $::env(HANDOFF_CORNERS)
@@ -90,10 +91,10 @@ set notch [list $notch_x $notch_y $width $height]
 
 # Abstract, over the copy of the technology LEF that has an OVERLAP layer
 read_lef $work_dir/technology.lef
-read_lef $handoff_dir/$design.lef
-set master [[ord::get_db] findMaster $design]
+read_lef $handoff_dir/$handoff_cell.lef
+set master [[ord::get_db] findMaster $handoff_cell]
 if {$master eq "NULL"} {
-  puts "FAIL no macro $design in $handoff_dir/$design.lef"
+  puts "FAIL no macro $handoff_cell in $handoff_dir/$handoff_cell.lef"
   exit 1
 }
 set lef_units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -240,7 +241,7 @@ result [expr {[llength $uncovered] == 0}] "layers without pins blocked over exac
 # Timing views, one corner each
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $handoff_dir/${design}_$corner.lib
+  read_liberty -corner $corner $handoff_dir/${handoff_cell}_$corner.lib
 }
 
 # Which clock each port is timed against in functional mode. scan_en is
@@ -256,13 +257,13 @@ proc port_clock {name} {
 }
 
 foreach corner $corners {
-  set cell [lindex [get_lib_cells -quiet ${design}_$corner/$design] 0]
+  set cell [lindex [get_lib_cells -quiet ${handoff_cell}_$corner/$handoff_cell] 0]
   if {$cell eq ""} {
-    result 0 "$corner view has no cell $design"
+    result 0 "$corner view has no cell $handoff_cell"
     continue
   }
   set bit_pins {}
-  foreach port [get_lib_pins ${design}_$corner/$design/*] {
+  foreach port [get_lib_pins ${handoff_cell}_$corner/$handoff_cell/*] {
     if {![$port is_bus]} {
       dict set bit_pins [get_name $port] [get_property $port direction]
     }
@@ -270,7 +271,7 @@ foreach corner $corners {
   result [expr {[lsort [dict keys $bit_pins]] eq [lsort $signal_pins]}] \
     "$corner view: [dict size $bit_pins] pins, the same names as the abstract's"
   set clocks_marked [lmap name {clk pclk} {
-    set port [lindex [get_lib_pins -quiet ${design}_$corner/$design/$name] 0]
+    set port [lindex [get_lib_pins -quiet ${handoff_cell}_$corner/$handoff_cell/$name] 0]
     expr {$port ne "" && [get_property $port is_clock]}
   }]
   result [expr {$clocks_marked eq {1 1}}] "$corner view: clk and pclk are clock pins"
@@ -334,7 +335,7 @@ set probe [open $probe_file w]
 puts $probe "module handoff_probe (clk, dec_rdata);"
 puts $probe "  input clk;"
 puts $probe "  output \[[expr {$data_width - 1}]:0\] dec_rdata;"
-puts $probe "  $design u_block (.clk(clk), .dec_rdata(dec_rdata));"
+puts $probe "  $handoff_cell u_block (.clk(clk), .dec_rdata(dec_rdata));"
 puts $probe "endmodule"
 close $probe
 read_verilog $probe_file

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
+set handoff_cell $::env(HANDOFF_CELL)
 file mkdir $handoff_dir $work_dir
 
 set_thread_count $thread_count
@@ -19,8 +20,17 @@ write_abstract_lef -bloat_occupied_layers $full_lef
 set lef_file [open $full_lef]
 set lef_lines [split [read $lef_file] "\n"]
 close $lef_file
+
+# The macro and its stream cell take the hand-off name
+set lef_lines [lmap line $lef_lines {
+  switch -exact -- $line \
+    "MACRO $design" {string cat "MACRO $handoff_cell"} \
+    "  FOREIGN $design 0 0 ;" {string cat "  FOREIGN $handoff_cell 0 0 ;"} \
+    "END $design" {string cat "END $handoff_cell"} \
+    default {set line}
+}]
 set obs_start [lsearch -exact $lef_lines "  OBS"]
-if {$obs_start < 0 || [lsearch -exact $lef_lines "END $design"] < $obs_start} {
+if {$obs_start < 0 || [lsearch -exact $lef_lines "END $handoff_cell"] < $obs_start} {
   fail "no obstruction section in $full_lef"
 }
 set obs_end [expr {$obs_start + [lsearch -exact [lrange $lef_lines $obs_start end] "  END"]}]
@@ -378,7 +388,7 @@ foreach layer_name $occupied_layers {
   dict set obstructions $layer_name [lsort -integer -index 0 [lsort -integer -index 1 $rects]]
 }
 
-set lef_out [open $handoff_dir/$design.lef.new w]
+set lef_out [open $handoff_dir/$handoff_cell.lef.new w]
 puts $lef_out [join $lef_head "\n"]
 puts $lef_out "  OBS"
 puts $lef_out "    LAYER $overlap_layer ;"
@@ -391,11 +401,11 @@ dict for {layer_name rects} $obstructions {
 }
 puts $lef_out [string trimright [join [lrange $lef_lines $obs_end end] "\n"]]
 close $lef_out
-file rename -force $handoff_dir/$design.lef.new $handoff_dir/$design.lef
+file rename -force $handoff_dir/$handoff_cell.lef.new $handoff_dir/$handoff_cell.lef
 
 set opening_count [tcl::mathop::+ 0 {*}[lmap {layer entries} $cuts {llength $entries}]]
 set blocked_count [tcl::mathop::+ 0 {*}[lmap {layer pieces} $opening_blocks {dict size $pieces}]]
-puts "Abstract: $handoff_dir/$design.lef, L outline on $overlap_layer, [dict size $obstructions] obstructed layers, $opening_count pin openings, $blocked_count pieces of other nets in them"
+puts "Abstract: $handoff_dir/$handoff_cell.lef, L outline on $overlap_layer, [dict size $obstructions] obstructed layers, $opening_count pin openings, $blocked_count pieces of other nets in them"
 dict for {layer_name rects} $obstructions {
   puts "  $layer_name: [llength $rects] rectangles"
 }

@@ -4,12 +4,13 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
+set handoff_cell $::env(HANDOFF_CELL)
 set sample_step 16
 
 read_lef $work_dir/technology.lef
 read_lef [lindex $cell_lefs 0]
-read_lef $handoff_dir/$design.lef
-set master [[ord::get_db] findMaster $design]
+read_lef $handoff_dir/$handoff_cell.lef
+set master [[ord::get_db] findMaster $handoff_cell]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [$master getWidth]
 set height [$master getHeight]
@@ -28,7 +29,7 @@ foreach box [$master getObstructions] {
   }
 }
 if {$notch_x == $width || $notch_y == $height} {
-  puts "FAIL no notch in the obstructions of $design"
+  puts "FAIL no notch in the obstructions of $handoff_cell"
   exit 1
 }
 
@@ -98,7 +99,7 @@ set netlist_file $work_dir/handoff_route_top.v
 set netlist [open $netlist_file w]
 puts $netlist "module handoff_route_top ([join $ports {, }]);"
 puts $netlist [join $body "\n"]
-puts $netlist "  $design u_block ([join $connections {, }]);"
+puts $netlist "  $handoff_cell u_block ([join $connections {, }]);"
 puts $netlist "endmodule"
 close $netlist
 

@@ -13,7 +13,8 @@ if {$source eq "view"} {
   # The hand-off folder alone: netlist, this mode's view and the extraction.
   # A view that raises an error or a warning does not load.
   set handoff_dir [file normalize $::env(HANDOFF_DIR)]
-  set view_file $handoff_dir/${design}_$mode.sdc
+  set handoff_cell $::env(HANDOFF_CELL)
+  set view_file $handoff_dir/${handoff_cell}_$mode.sdc
   if {![file exists $view_file]} {
     stop "no view $view_file"
   }
@@ -23,8 +24,8 @@ if {$source eq "view"} {
   if {[llength $outside] > 0} {
     stop "view $view_file reads other files: [lindex $outside 0]"
   }
-  read_verilog $handoff_dir/$design.v
-  link_design $design
+  read_verilog $handoff_dir/$handoff_cell.v
+  link_design $handoff_cell
   sta::redirect_string_begin
   set status [catch {read_sdc $view_file} message]
   set log [sta::redirect_string_end]
@@ -36,7 +37,7 @@ if {$source eq "view"} {
   if {[llength $warnings] > 0} {
     stop "view $view_file does not load cleanly: [lindex $warnings 0]"
   }
-  read_spef $handoff_dir/$design.spef
+  read_spef $handoff_dir/$handoff_cell.spef
 } elseif {$source eq "mode"} {
   # The routed layout as sign-off reads it
   read_mode_session $mode
