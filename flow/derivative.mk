@@ -19,6 +19,9 @@ L8_SIGNOFF := build/signoff/$(L8)
 # Every hand-off view names the cell ermine_swc_l8, so that the derivative can sit beside the
 # ten-lane block on one chip
 L8_CELL := $(L8)
+# The hand-off check's failing case is the level's own abstract with its notch pins pulled back
+# (tests/cases/short_notch_pins.py), since release 1.0's abstract has its notch elsewhere
+L8_ABSTRACT_BAD_CASE := tests/cases/handoff_abstract_l8_short.lef
 
 # Everything a sub-make of the derivative needs to name its files and its lane count
 L8_VARS = BUILD=$(L8_DIR) SYNTH_DIR=$(L8_DIR)/synth RTL_FILES="$(L8_RTL)" LANES=$(L8_LANES) \
@@ -82,7 +85,8 @@ l8_checks: l8_layout
 
 # Hand-off views of the derivative, in its own handoff folder, with the cell renamed
 l8_handoff: l8_gds
-	@$(MAKE) --no-print-directory handoff $(L8_VARS) NO_STAGES=1 HANDOFF_CELL=$(L8_CELL)
+	@$(MAKE) --no-print-directory handoff $(L8_VARS) NO_STAGES=1 HANDOFF_CELL=$(L8_CELL) \
+	  ABSTRACT_BAD_CASE=$(L8_ABSTRACT_BAD_CASE)
 
 # The derivative's sign-off run, recorded into runs/signoff.csv
 signoff_l8:

@@ -135,9 +135,9 @@ $(HANDOFF_CHECK): $(HANDOFF_WORK)/check.sha256
 	  else cp $(HANDOFF_WORK)/check.log $@; fi; \
 	  exit $$status
 
-# The same check must reject the abstract of release 1.0, whose notch pins stop short of
-# the edge, read with this revision's timing views and DEF
-ABSTRACT_BAD_CASE := tests/cases/handoff_abstract_release_1.0.lef
+# The same check must reject an abstract whose notch pins stop short of the edge, read with
+# this revision's timing views and DEF: release 1.0's, unless the level has its own
+ABSTRACT_BAD_CASE ?= tests/cases/handoff_abstract_release_1.0.lef
 ABSTRACT_BAD_DIR := $(HANDOFF_WORK)/abstract_bad
 ABSTRACT_BAD := $(ABSTRACT_BAD_DIR)/rejected.txt
 
