@@ -217,15 +217,71 @@ $(HANDOFF_SDC_CHECK): $(MODE_SLACKS) $(VIEW_SLACKS) flow/handoff_sdc_compare.tcl
 	  if [ $$status -ne 0 ]; then grep -E '^(FAIL|handoff_sdc)' $@.new; rm -f $@.new; else mv $@.new $@; fi; \
 	  exit $$status
 
+# One cell name and one set of pins across the views, and the view's stream against the
+# signed-off stream, layer by layer
+VIEWS_SCRIPT := flow/handoff_views.py
+HANDOFF_NAMES := $(HANDOFF_WORK)/names.rpt
+HANDOFF_SHAPES := $(HANDOFF_WORK)/shapes.rpt
+names_command = $(KLAYOUT_PYTHON) $(VIEWS_SCRIPT) names --dir $(1) --cell $(HANDOFF_CELL) --corners "$(HANDOFF_CORNERS)"
+shapes_command = $(KLAYOUT_PYTHON) $(VIEWS_SCRIPT) shapes --view $(1) --cell $(HANDOFF_CELL) \
+  --layout $(GDS_FILE) --layout-cell $(DESIGN) --threads $(THREADS)
+
+# $(call views_run,COMMAND): the report, or its FAIL lines
+define views_run
+	@rm -f $@
+	@$(1) > $@.new; status=$$?; \
+	  if [ $$status -ne 0 ]; then grep -E '^FAIL' $@.new; rm -f $@.new; else mv $@.new $@; fi; \
+	  exit $$status
+endef
+
+$(HANDOFF_NAMES): $(HANDOFF_VIEWS) $(VIEWS_SCRIPT)
+	$(call views_run,$(call names_command,$(HANDOFF_DIR)))
+
+$(HANDOFF_SHAPES): $(GDS_VIEW) $(GDS_FILE) $(VIEWS_SCRIPT)
+	$(call views_run,$(call shapes_command,$(GDS_VIEW)))
+
+# Both must reject a broken copy: the abstract with one pin renamed, and the stream with one
+# shape moved
+VIEWS_BAD_DIR := $(HANDOFF_WORK)/views_bad
+NAMES_BAD_CASE := tests/cases/handoff_views_pin.sed
+SHAPES_BAD_CASE := tests/cases/handoff_stream_moved.py
+NAMES_BAD := $(VIEWS_BAD_DIR)/names_rejected.txt
+SHAPES_BAD := $(VIEWS_BAD_DIR)/shapes_rejected.txt
+
+# $(call views_reject,LOG,PATTERN,CASE): passes only when the check failed with a FAIL line that matches PATTERN
+define views_reject
+	status=$$?; grep -E '^FAIL' $(1); \
+	  if [ $$status -eq 0 ] || ! grep -qE '^FAIL .*$(2)' $(1); then \
+	    echo "FAIL the view check did not reject $(3)"; exit 1; fi; \
+	  echo "PASS the view check rejected $(3)" | tee $@
+endef
+
+$(NAMES_BAD): $(NAMES_BAD_CASE) $(HANDOFF_NAMES)
+	@rm -rf $(VIEWS_BAD_DIR)/names; mkdir -p $(VIEWS_BAD_DIR)/names
+	@ln -s $(abspath $(filter-out $(ABSTRACT_VIEW),$(HANDOFF_VIEWS))) $(VIEWS_BAD_DIR)/names/
+	@sed -f $(NAMES_BAD_CASE) $(ABSTRACT_VIEW) > $(VIEWS_BAD_DIR)/names/$(notdir $(ABSTRACT_VIEW))
+	@! cmp -s $(ABSTRACT_VIEW) $(VIEWS_BAD_DIR)/names/$(notdir $(ABSTRACT_VIEW)) || \
+	  { echo "FAIL $(NAMES_BAD_CASE) changes nothing in the abstract"; exit 1; }
+	@$(call names_command,$(VIEWS_BAD_DIR)/names) > $(VIEWS_BAD_DIR)/names.log 2>&1; \
+	  $(call views_reject,$(VIEWS_BAD_DIR)/names.log,not in the abstract,$(NAMES_BAD_CASE))
+
+$(SHAPES_BAD): $(SHAPES_BAD_CASE) $(HANDOFF_SHAPES)
+	@rm -rf $(VIEWS_BAD_DIR)/shapes; mkdir -p $(VIEWS_BAD_DIR)/shapes
+	@$(KLAYOUT_PYTHON) $(SHAPES_BAD_CASE) --in $(GDS_VIEW) --out $(VIEWS_BAD_DIR)/shapes/$(notdir $(GDS_VIEW))
+	@$(call shapes_command,$(VIEWS_BAD_DIR)/shapes/$(notdir $(GDS_VIEW))) > $(VIEWS_BAD_DIR)/shapes.log 2>&1; \
+	  $(call views_reject,$(VIEWS_BAD_DIR)/shapes.log,shapes differ,$(SHAPES_BAD_CASE))
+
 # Files of earlier hand-offs that are no view now are taken out of the folder
-handoff: $(HANDOFF_MANIFEST) $(HANDOFF_CHECK) $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE)
+handoff: $(HANDOFF_MANIFEST) $(HANDOFF_CHECK) $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE) \
+  $(HANDOFF_NAMES) $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD)
 	@for file in $(HANDOFF_DIR)/*; do \
 	  case " $(notdir $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST) $(HANDOFF_WORK)) " in \
 	    *" $$(basename $$file) "*) ;; \
 	    *) echo "handoff: $$file is no view, removed"; rm -f $$file ;; \
 	  esac; \
 	done
-	@grep -hE '^(PASS|FAIL|NOTE|clock to|handoff_check|handoff_sdc)' $(HANDOFF_CHECK) $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE)
+	@grep -hE '^(PASS|FAIL|NOTE|clock to|handoff_check|handoff_sdc|handoff_views)' $(HANDOFF_CHECK) $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) \
+	  $(HANDOFF_ROUTE) $(HANDOFF_NAMES) $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD)
 
 # The comparison must reject each broken copy of the functional view in tests/cases: at SS,
 # against the layout's own table, it either reports a port group outside 1 ps or a view that
