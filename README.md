@@ -107,7 +107,7 @@ equivalence tools, their versions and which one runs each step are listed in too
 
 - `make test` is what CI runs (through .ci/run, 797 s on a clean clone with an empty HOME beside a release run): the
   sign-off command's lock, design, bench, coverage and mutant checks on the RTL, its lock, design and bench checks on
-  the patched copies of revisions B and C and on the grade's sources at 0.800 ns, the flow through detailed placement
+  the patched copies of revisions B and C, on the grade's sources at 0.800 ns and on the derivative's at eight lanes, the flow through detailed placement
   with the floorplan check and its failing cases, equivalence of the placed netlist with the RTL, and the sign-off command's early checks
   on the placed design.
 - `make gds` builds every stage to a routed, streamed layout in build/ermine_swc/ (the last stage, flow/notch_pins.tcl,
@@ -122,9 +122,15 @@ equivalence tools, their versions and which one runs each step are listed in too
   `make grade_handoff`, `make grade_checks`, `make grade_equiv` and `make signoff_grade` are its hand-off views, own
   checks, equivalence and sign-off run, and `make grade_baseline` and `make grade_cost` time revision C at the grade's
   period and compare the two (runs/speed_grade.rst).
+- `make l8` builds the eight-lane derivative in build/ermine_swc_l8/ (revision C's RTL with the top's `LANES` default
+  at 8, laid out with the block's stage scripts in its own L, flow/ermine_swc_l8.tcl); `make l8_handoff` writes its
+  views under the cell name `ermine_swc_l8`, and `make l8_checks`, `make l8_equiv`, `make signoff_l8`, `make l8_cost`
+  and `make l8_doc_picture` are its own checks, equivalence, sign-off run, cost against revision C and pictures
+  (runs/derivative.rst).
 - `make notch_trial` routes the clock-tree database with the notch pins at the edge, with and without each kind of
   the notch's objects, to show what keeps them from the edge before routing (runs/handoff_abstract.rst).
-- `LANES` (7 to 10, default 10) sets the number of edge lanes; `THREADS` pins the thread count, which the layout stages
+- `LANES` (7 to 10, default 10) sets the number of edge lanes of revision A's build (the derivative's make rules set
+  8 for its own); `THREADS` pins the thread count, which the layout stages
   hash, so keep one value for a build.
 
 Stages rerun when the content of their inputs changes. build/ is not part of the repository.
