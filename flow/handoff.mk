@@ -271,17 +271,36 @@ $(SHAPES_BAD): $(SHAPES_BAD_CASE) $(HANDOFF_SHAPES)
 	@$(call shapes_command,$(VIEWS_BAD_DIR)/shapes/$(notdir $(GDS_VIEW))) > $(VIEWS_BAD_DIR)/shapes.log 2>&1; \
 	  $(call views_reject,$(VIEWS_BAD_DIR)/shapes.log,shapes differ,$(SHAPES_BAD_CASE))
 
+# Pins of the abstract along each edge in the order of the integration notes, for the lane count,
+# and the same check on the abstract with two pins traded
+PIN_ORDER := $(HANDOFF_WORK)/pin_order.rpt
+PIN_ORDER_BAD_CASE := tests/cases/handoff_pin_order_swap.sed
+PIN_ORDER_BAD := $(HANDOFF_WORK)/pin_order_bad/rejected.txt
+pin_order_command = python3 flow/handoff_pin_order.py --lef $(1) --cell $(HANDOFF_CELL) --lanes $(LANES)
+
+$(PIN_ORDER): $(ABSTRACT_VIEW) flow/handoff_pin_order.py
+	$(call views_run,$(call pin_order_command,$(ABSTRACT_VIEW)))
+
+$(PIN_ORDER_BAD): $(PIN_ORDER_BAD_CASE) $(PIN_ORDER)
+	@rm -rf $(@D); mkdir -p $(@D)
+	@sed -f $(PIN_ORDER_BAD_CASE) $(ABSTRACT_VIEW) > $(@D)/$(notdir $(ABSTRACT_VIEW))
+	@! cmp -s $(ABSTRACT_VIEW) $(@D)/$(notdir $(ABSTRACT_VIEW)) || \
+	  { echo "FAIL $(PIN_ORDER_BAD_CASE) changes nothing in the abstract"; exit 1; }
+	@$(call pin_order_command,$(@D)/$(notdir $(ABSTRACT_VIEW))) > $(@D)/check.log 2>&1; \
+	  $(call views_reject,$(@D)/check.log,pin order,$(PIN_ORDER_BAD_CASE))
+
 # Files of earlier hand-offs that are no view now are taken out of the folder
 handoff: $(HANDOFF_MANIFEST) $(HANDOFF_CHECK) $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE) \
-  $(HANDOFF_NAMES) $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD)
+  $(HANDOFF_NAMES) $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD) $(PIN_ORDER) $(PIN_ORDER_BAD)
 	@for file in $(HANDOFF_DIR)/*; do \
 	  case " $(notdir $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST) $(HANDOFF_WORK)) " in \
 	    *" $$(basename $$file) "*) ;; \
 	    *) echo "handoff: $$file is no view, removed"; rm -f $$file ;; \
 	  esac; \
 	done
-	@grep -hE '^(PASS|FAIL|NOTE|clock to|handoff_check|handoff_sdc|handoff_views)' $(HANDOFF_CHECK) $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) \
-	  $(HANDOFF_ROUTE) $(HANDOFF_NAMES) $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD)
+	@grep -hE '^(PASS|FAIL|NOTE|clock to|handoff_check|handoff_sdc|handoff_views|handoff_pin_order)' $(HANDOFF_CHECK) \
+	  $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE) $(HANDOFF_NAMES) $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD) \
+	  $(PIN_ORDER) $(PIN_ORDER_BAD)
 
 # The comparison must reject each broken copy of the functional view in tests/cases: at SS,
 # against the layout's own table, it either reports a port group outside 1 ps or a view that
