@@ -6,10 +6,12 @@ weights from them (map lookup, a 256-to-20 gather crossbar, exact boxplus, quant
 ten weight banks at the notch of the block's L-shaped outline. It is one flat block in ASAP7 at 1.125 GHz at the slow
 corner, with about 47,000 cells and 20 SRAM macros, and a 32-bit APB port on its own clock.
 
-![Floorplan](doc/images/ermine_swc.png)
+<img src="doc/images/ermine_swc.png" alt="Floorplan of the ten-lane block" width="400"> <img src="doc/images/ermine_swc_l8.png" alt="Floorplan of the eight-lane derivative" width="364">
 
-The floorplan picture (maps blue, banks green, crossbar outlined, cell density grey, pins by interface, no routing) is
-drawn by flow/picture.tcl and flow/picture.py in `make gds` from the routed base and reduced by `make doc_picture`.
+The floorplan pictures of the ten-lane block (left, 265.2 x 176.6 um) and of the eight-lane derivative (right, 241.1 x
+160.4 um, level `ermine_swc_l8`, drawn to the same scale) show maps blue, banks green, the crossbar outlined, cell
+density grey and pins by interface, without routing. They are drawn by flow/picture.tcl and flow/picture.py in `make
+gds` and `make l8_gds` from the routed layouts and reduced by `make doc_picture` and `make l8_doc_picture`.
 
 **Release 1.2: revisions A (base), B (ECO 1) and C (ECO 2) at 1.125 GHz and the 1.25 GHz speed grade of revision C
 (level `ermine_swc_1250`) signed off at one commit.** A clean checkout of commit d14afb9 with an empty build/ was
