@@ -184,7 +184,7 @@ signoff:
 	run_steps() { \
 	  lane=$$1; shift; \
 	  for step in "$$@"; do \
-	    case $$step in release_*) \
+	    case " $(RELEASE_RUNS) " in *" $$step "*) \
 	      until grep -q " signoff_$${step#release_}$$" $(LANES_DIR)/signoff.txt 2>/dev/null; do sleep $(SIGNOFF_POLL_S); done;; \
 	    esac; \
 	    echo "== $$step"; \
