@@ -229,3 +229,33 @@ cells with taps, without macros. Each run has a short record beside this file.
      - 0
      - 9,088 / 9,098 / 9,140 / 9,116
      - release_1.2.rst, speed_grade.rst, worst_paths.rst, drc_windows.rst
+   * - eight-lane derivative, first layout
+     - 8
+     - fill (FAIL, one M8 spacing violation under the notch edge)
+     - +37.4
+     - 0
+     - +48.8 / +20.0
+     - not kept
+     - 1
+     - 7,538
+     - derivative.rst
+   * - eight-lane derivative, M8 straps half a pitch up
+     - 8
+     - sign-off (PASS)
+     - +132.3
+     - 0
+     - +34.4 / +10.1
+     - 3, then 0
+     - 0
+     - 7,573
+     - derivative.rst, drc_windows.rst
+   * - release 1.3, revisions A / B / C, the 1.25 GHz grade and the eight-lane derivative
+     - 10 / 8
+     - sign-off and ``--release`` (PASS, all five; B's recorded run killed for memory and run again); 33 of 35 release steps
+     - +111.3 / +52.7 / +52.7 / +67.7 / +132.3
+     - 0
+     - FF: +10.7 / +11.6 / +10.9 / +10.3 / +10.1
+     - 0
+     - 0
+     - 9,088 / 9,098 / 9,140 / 9,116 / 7,573
+     - release_1.3.rst, derivative.rst, worst_paths.rst, drc_windows.rst

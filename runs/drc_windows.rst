@@ -139,3 +139,45 @@ and 160. Window 19,10, on the horizontal edge east of the corner, holds little l
 Every kept draw reported only markers in the 13 rules that stock blocks break too (47,878 to 53,277 a draw), which
 sign-off does not judge. F6 stays open for the rest of the grade's die, as for A, B and C: 259 of its 486 windows have
 been drawn.
+
+Release 1.3: the eight-lane derivative
+--------------------------------------
+
+The derivative's die of 241.1 x 160.4 um is cut into 25 x 17 = 425 windows, and each run draws 85 of them. Its final
+layout (level ``ermine_swc_l8``, final DEF fb30d918...; the development build and the release build of 0d968d3 give
+the same file) has 14 windows that hold a notch pin: column 16, rows 10 to 16, on the vertical edge, and row 10,
+columns 17 to 23, on the horizontal one. Draws were run with ``signoff run signoff/ermine_swc_l8.toml --only drc
+--seed N --out FOLDER`` on the development build and kept, as before, only where they drew a notch pin window not yet
+drawn; each kept draw below ran whole and passed drc:
+
+=========  ==========================================================================================================
+run        notch pin windows drawn (column, row); new ones first
+=========  ==========================================================================================================
+default    18,10 (the development sign-off run)
+seed 107   16,10; 18,10
+seed 201   (none new); 18,10
+seed 202   16,11 16,15; 16,10 18,10
+seed 111   16,13; 18,10
+seed 207   19,10 22,10; 16,13 18,10
+seed 208   16,14 16,16 20,10; 18,10
+seed 209   16,12; 18,10
+seed 175   21,10; 16,10 18,10
+seed 124   (none new); 18,10 22,10
+seed 161   17,10; 18,10 20,10
+seed 268   23,10; 18,10 20,10 22,10
+=========  ==========================================================================================================
+
+Seeds 101 to 106, 108, 109, 112 to 123, 151 to 160, 162 to 174, 203 to 206, 210 to 267 and 269 were stopped once
+their windows had been cut, for want of a new notch pin window (a few were stopped by a full disk or for memory while
+the release ran, and their draws are not counted). Seed 124 ran whole after an earlier attempt that the full disk
+stopped.
+
+.. code-block:: text
+
+   == derivative (12 runs), --pins build/ermine_swc_l8/final/ermine_swc.def
+   distinct windows over 12 runs: 251 of 425
+   notch pin windows: 14 hold one of 523 notch pins; 14 of them drawn, 0 not
+
+Every kept draw reported only markers in the 12 or 13 rules that stock blocks break too (40,334 to 42,490 a draw),
+which sign-off does not judge. F6 stays open for the rest of the derivative's die: 251 of its 425 windows have been
+drawn.

@@ -69,3 +69,20 @@ ermine_swc_1250,setup_slack_ns,0.06771
 ermine_swc_1250,synth_cells,47808
 ermine_swc_1250,timed_endpoints,48654
 ermine_swc_1250,wire_length_um,540931
+ermine_swc_l8,bench_round_cycles,256
+ermine_swc_l8,bench_round_latency_cycles,268
+ermine_swc_l8,bench_workload_end_ns,58649
+ermine_swc_l8,bench_workload_start_ns,55865
+ermine_swc_l8,cell_area_um2,7366.98
+ermine_swc_l8,core_area_um2,37798.1
+ermine_swc_l8,die_area_um2,38660.6
+ermine_swc_l8,excepted_endpoints,490
+ermine_swc_l8,exceptions,14
+ermine_swc_l8,hold_slack_ns,0.010102
+ermine_swc_l8,max_delays_ns,0.888
+ermine_swc_l8,period_ns,0.888
+ermine_swc_l8,power_mw,139.019
+ermine_swc_l8,setup_slack_ns,0.132342
+ermine_swc_l8,synth_cells,40762
+ermine_swc_l8,timed_endpoints,41922
+ermine_swc_l8,wire_length_um,436000

@@ -13,93 +13,101 @@ The floorplan pictures of the ten-lane block (left, 265.2 x 176.6 um) and of the
 density grey and pins by interface, without routing. They are drawn by flow/picture.tcl and flow/picture.py in `make
 gds` and `make l8_gds` from the routed layouts and reduced by `make doc_picture` and `make l8_doc_picture`.
 
-**Release 1.2: revisions A (base), B (ECO 1) and C (ECO 2) at 1.125 GHz and the 1.25 GHz speed grade of revision C
-(level `ermine_swc_1250`) signed off at one commit.** A clean checkout of commit d14afb9 with an empty build/ was
-built with `make signoff THREADS=8` in 8,562 s: every stage to GDS, both ECOs and the grade's layout, the sign-off
-command on all four with `--record`, equivalence and hand-off views of each, the project's own checks, the worst paths,
-revision C timed at the grade's period, the grade's cost, the log excerpt and the table below. 23 of the 24 steps passed,
-with the lock compared in each recorded run; the last step, the table, failed because the recipe wrote the list of
-step outcomes that the table reads only after its last steps (fixed in 74ccc24, whose whole release run was not made;
-the table below was written by `make release_table` on the same build). See Open items.
+**Release 1.3: revisions A (base), B (ECO 1) and C (ECO 2) at 1.125 GHz, the 1.25 GHz speed grade of revision C
+(level `ermine_swc_1250`) and the eight-lane derivative of revision C (level `ermine_swc_l8`) signed off at commit
+0d968d3.** A clean checkout of that commit with an empty build/ ran `make signoff THREADS=8` in about 3.7 hours: every
+stage to GDS, the sign-off command on all five with `--record`, the release bars (`--release`) on each, equivalence
+and hand-off views of each, the project's own checks, the worst paths, the costs, the log excerpt and the table below.
+33 of its 35 steps passed, with the lock compared in each recorded run. The table step never ran inside the recipe, because its name matched the recipe's test for a release-bars step, which waits for a recorded run of that name; the recipe was stopped there and `make release_table` was run by hand on the same build (fixed after the release). The failed step is B's recorded run, killed by the kernel when the machine ran out of memory (DRC
+draws of the derivative ran beside the release); run again in the same build at the same commit, it passed and was
+recorded, and B's release bars had passed. See Open items.
 
 ```
 SIGNOFF PASS ermine_swc-base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF PASS ermine_swc-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF PASS ermine_swc-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record   (run again)
 SIGNOFF PASS ermine_swc-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 SIGNOFF PASS ermine_swc_1250: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-signoff: 23 steps passed, 1 failed   (FAIL release_table)
+SIGNOFF PASS ermine_swc_l8: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF PASS ermine_swc-base: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+SIGNOFF PASS ermine_swc-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+SIGNOFF PASS ermine_swc-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+SIGNOFF PASS ermine_swc_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+SIGNOFF PASS ermine_swc_l8: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
 ```
 
-`signoff run --release` then passed on each configuration of that build:
-
-```
-SIGNOFF PASS ermine_swc-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS ermine_swc-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS ermine_swc-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS ermine_swc_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
-```
-
-The grade closes 0.800 ns at SS with 67.7 ps of setup slack and 10.3 ps of hold at FF, 0.33% SLVT, and no RTL move
-(runs/speed_grade.rst). A's, B's and C's layouts and every hand-off file keep release 1.1's checksums.
-runs/release_1.2.rst gives the steps, the verdicts, the own checks, the DRC windows and each hand-off folder with
-checksums; runs/signoff_release.txt holds excerpts of the four sign-off logs.
+The derivative has 8 edge lanes, 16 macros and a 512-bit read port in its own L of 241.056 x 160.38 um (38,660.6 um2,
+44.5% on the L at the start) and closes with 132.3 ps of setup at SS and 10.1 ps of hold at FF, 0.93% SLVT, with the
+block's scripts (runs/derivative.rst). Its hand-off views name the cell `ermine_swc_l8`. A's, B's, C's and the grade's
+layouts and all 36 of their hand-off files keep release 1.2's checksums. runs/release_1.3.rst gives the steps, the
+verdicts, the own checks, the DRC windows and each hand-off folder with checksums; runs/signoff_release.txt holds
+excerpts of the sign-off logs.
 
 ## Targets and results
 
-Every figure below is from the release build of d14afb9 (the table is written by flow/release_table.py from that
+Every figure below is from the release build of 0d968d3 (the table is written by flow/release_table.py from that
 build's reports). Figures that touch an SRAM are estimates: the macros have only a typical timing view and placeholder
 power. Revision B limits each gathered magnitude to 48 and revision C rounds, saturates and adds the `SATURATION`
 register (doc/interface.rst, Revisions B and C); the ECO rows are theirs. The grade has revision C's function, built
-afresh for `clk` at 0.800 ns, so the ECO row does not apply to it.
+afresh for `clk` at 0.800 ns, and the derivative has it at eight lanes, built afresh in its own L, so the ECO row
+does not apply to either.
 
-<!-- Generated by flow/release_table.py from the release run (make signoff) of commit d14afb9. -->
-| target | goal | A, base | B, ECO 1 | C, ECO 2 | 1.25 GHz grade (C's function) |
-|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS ermine_swc-base: 29 passed` | `SIGNOFF PASS ermine_swc-eco1: 29 passed` | `SIGNOFF PASS ermine_swc-eco2: 29 passed` | `SIGNOFF PASS ermine_swc_1250: 29 passed` |
-| core clock clk, func | 0.888 ns; 0.800 ns for the grade | 0.888 ns | 0.888 ns | 0.888 ns | 0.800 ns |
-| setup at SS, func (5% OCV) | >= 0 | +111.3 ps | +52.7 ps | +52.7 ps | +67.7 ps |
-| setup at TT / FF, func | >= 0 | +244.8 / +277.7 ps | +244.3 / +278.6 ps | +244.8 / +277.9 ps | +153.0 / +189.0 ps |
-| hold at SS / TT / FF, func | >= 0 | +37.6 / +20.2 / +10.7 ps | +35.7 / +19.7 / +11.6 ps | +36.2 / +20.6 / +10.9 ps | +27.8 / +17.9 / +10.3 ps |
-| shift mode: setup at SS, hold at FF | >= 0 | +518.0 / +10.7 ps | +518.0 / +11.6 ps | +518.0 / +10.9 ps | +498.3 / +10.3 ps |
-| gathered register to boxplus (setup, SS) | >= 0 | 208.0 ps | 52.7 ps | 52.7 ps | 100.0 ps |
-| quantizer (setup, SS) | >= 0 | 422.4 ps | 422.4 ps | 125.3 ps | 158.9 ps |
-| ECO cells added / moved / removed | at most 1% of the start | n/a | 100 / 0 / 0 (0.15% of 66,422) | 400 / 0 / 0 (0.60% of 66,522) | n/a (a new implementation) |
-| throughput | a round every 256 cycles | 256 cycles | 256 cycles | 256 cycles | 256 cycles |
-| round latency, uncontended | at most 270 cycles | 268 cycles | 268 cycles | 268 cycles | 268 cycles |
-| cells: synthesis / placed | about 50,000, at most 100,000 | 47,357 / 57,460 | 47,439 / 57,560 | 47,949 / 57,960 | 47,808 / 57,521 |
-| die (bounding box of the L) | at most 46,840 um2 | 46,837.5 um2 | 46,837.5 um2 | 46,837.5 um2 | 46,837.5 um2 |
-| utilization on the L (flow) | 45% at the start | 47.7 % | 47.8 % | 47.9 % | 47.8 % |
-| SLVT share | at most 28% of cells | 0.61 % | 0.61 % | 0.61 % | 0.33 % |
-| clock skew of clk at SS |  | 21.7 ps, insertion 205.7 to 227.4 ps (own); 23.6 ps (sign-off) | 21.7 ps, insertion 205.7 to 227.5 ps (own); 23.7 ps (sign-off) | 21.5 ps, insertion 206.2 to 227.7 ps (own); 23.3 ps (sign-off) | 20.4 ps, insertion 211.2 to 231.6 ps (own); 21.0 ps (sign-off) |
-| static IR drop | at most 3% | 1.93% (estimate) | 1.93% (estimate) | 1.93% (estimate) | 2.10% (estimate) |
-| power in the workload, TT |  | 174.295 mW (estimate) | 174.294 mW (estimate) | 174.386 mW (estimate) | 187.372 mW (estimate) |
-| DRC violations / router violations | 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
-| scan shift through every chain | 12 chains | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS |
-| no control output unknown after reset |  | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS |
-| final netlist equal to its RTL (own job) | equivalent | PASS | PASS | PASS | PASS |
-| hand-off views and their checks | built and checked | PASS | PASS | PASS | PASS |
-| notch pins reaching the edge of the L (abstract); trial wires on their metal | every pin | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 |
-| coverage: lines / branches | 90% | 100.0% / 99.3% | 100.0% / 99.3% | 100.0% / 99.4% | 100.0% / 98.7% |
-| mutants: all / control | 85% / 70% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% |
+<!-- Generated by flow/release_table.py from the release run (make signoff) of commit 0d968d3. -->
+| target | goal | A, base | B, ECO 1 | C, ECO 2 | 1.25 GHz grade (C's function) | eight-lane derivative (C's function) |
+|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS ermine_swc-base` | `SIGNOFF PASS ermine_swc-eco1` | `SIGNOFF PASS ermine_swc-eco2` | `SIGNOFF PASS ermine_swc_1250` | `SIGNOFF PASS ermine_swc_l8` |
+| release bars (--release) | SIGNOFF PASS | `SIGNOFF PASS ermine_swc-base`, PASS | `SIGNOFF PASS ermine_swc-eco1`, PASS | `SIGNOFF PASS ermine_swc-eco2`, PASS | `SIGNOFF PASS ermine_swc_1250`, PASS | `SIGNOFF PASS ermine_swc_l8`, PASS |
+| edge lanes / macros | 10 / 20; 8 / 16 for the derivative | 10 / 20 | 10 / 20 | 10 / 20 | 10 / 20 | 8 / 16 |
+| core clock clk, func | 0.888 ns; 0.800 ns for the grade | 0.888 ns | 0.888 ns | 0.888 ns | 0.800 ns | 0.888 ns |
+| setup at SS, func (5% OCV) | >= 0 | +111.3 ps | +52.7 ps | +52.7 ps | +67.7 ps | +132.3 ps |
+| setup at TT / FF, func | >= 0 | +244.8 / +277.7 ps | +244.3 / +278.6 ps | +244.8 / +277.9 ps | +153.0 / +189.0 ps | +226.7 / +267.3 ps |
+| hold at SS / TT / FF, func | >= 0 | +37.6 / +20.2 / +10.7 ps | +35.7 / +19.7 / +11.6 ps | +36.2 / +20.6 / +10.9 ps | +27.8 / +17.9 / +10.3 ps | +34.4 / +19.5 / +10.1 ps |
+| shift mode: setup at SS, hold at FF | >= 0 | +518.0 / +10.7 ps | +518.0 / +11.6 ps | +518.0 / +10.9 ps | +498.3 / +10.3 ps | +608.2 / +10.1 ps |
+| gathered register to boxplus (setup, SS) | >= 0 | 208.0 ps | 52.7 ps | 52.7 ps | 100.0 ps | 193.8 ps |
+| quantizer (setup, SS) | >= 0 | 422.4 ps | 422.4 ps | 125.3 ps | 158.9 ps | 241.2 ps |
+| ECO cells added / moved / removed | at most 1% of the start | n/a | 100 / 0 / 0 (0.15% of 66,422) | 400 / 0 / 0 (0.60% of 66,522) | n/a (a new implementation) | n/a (a new implementation) |
+| throughput | a round every 256 cycles | 256 cycles | 256 cycles | 256 cycles | 256 cycles | 256 cycles |
+| round latency, uncontended | at most 270 cycles | 268 cycles | 268 cycles | 268 cycles | 268 cycles | 268 cycles |
+| cells: synthesis / placed | about 50,000, at most 100,000; at most 82,000 for the derivative | 47,357 / 57,460 | 47,439 / 57,560 | 47,949 / 57,960 | 47,808 / 57,521 | 40,762 / 48,236 |
+| die (bounding box of the L) | at most 46,840 um2; 38,665 for the derivative | 46,837.5 um2 | 46,837.5 um2 | 46,837.5 um2 | 46,837.5 um2 | 38,660.6 um2 |
+| outline: bounding box, notch corner | fixed before synthesis | 265.248 x 176.580 um, (176.688, 105.840) | 265.248 x 176.580 um, (176.688, 105.840) | 265.248 x 176.580 um, (176.688, 105.840) | 265.248 x 176.580 um, (176.688, 105.840) | 241.056 x 160.380 um, (160.704, 96.120) |
+| utilization on the L at the start (synthesis and scan) | 45% | 44.7 % | 44.7 % | 44.7 % | 44.8 % | 44.5 % |
+| utilization on the L (flow, final) |  | 47.7 % | 47.8 % | 47.9 % | 47.8 % | 47.3 % |
+| SLVT share | at most 28% of cells | 0.61 % | 0.61 % | 0.61 % | 0.33 % | 0.93 % |
+| clock skew of clk at SS |  | 21.7 ps, insertion 205.7 to 227.4 ps (own); 23.6 ps (sign-off) | 21.7 ps, insertion 205.7 to 227.5 ps (own); 23.7 ps (sign-off) | 21.5 ps, insertion 206.2 to 227.7 ps (own); 23.3 ps (sign-off) | 20.4 ps, insertion 211.2 to 231.6 ps (own); 21.0 ps (sign-off) | 32.7 ps, insertion 195.4 to 228.1 ps (own); 33.4 ps (sign-off) |
+| static IR drop | at most 3% | 1.93% (estimate) | 1.93% (estimate) | 1.93% (estimate) | 2.10% (estimate) | 2.22% (estimate) |
+| power in the workload, TT |  | 174.295 mW (estimate) | 174.294 mW (estimate) | 174.386 mW (estimate) | 187.372 mW (estimate) | 139.019 mW (estimate) |
+| DRC violations / router violations | 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| scan shift through every chain | 12 chains | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS |
+| no control output unknown after reset |  | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS |
+| final netlist equal to its RTL (own job) | equivalent | PASS | PASS | PASS | PASS | PASS |
+| hand-off views and their checks | built and checked | PASS | PASS | PASS | PASS | PASS |
+| notch pins reaching the edge of the L (abstract); trial wires on their metal | every pin | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 | 523 of 523; 34 of 34 |
+| coverage: lines / branches | 90% | 100.0% / 99.3% | 100.0% / 99.3% | 100.0% / 99.4% | 100.0% / 98.7% | 100.0% / 99.4% |
+| mutants: all / control | 85% / 70% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% |
 
 ## Open items
 
-- **Release step list.** At d14afb9, `make signoff`'s table step ran before the step list it reads was written, so
-  that step failed in the release run (23 of 24 steps passed, every sign-off, check and view among them). Commit 74ccc24
-  writes the list first; it was tried on a short run of the recipe, not on a whole release run.
+- **Release step list.** In the release run of 0d968d3 one step of 35 failed and one did not run: B's recorded sign-off run was
+  killed by the kernel's out-of-memory handling while A's release bars ran beside it and two development DRC draws
+  ran on the same machine. It passed when run again in the same build at the same commit, before the last steps, and
+  B's release bars passed; a whole release run with every step passing at one commit was not made in this release. The table step waited
+  forever inside the recipe, since `release_table` matched the test for release-bars steps; it was run by hand on
+  the same build, and the recipe's test now names the release-bars steps exactly.
+  The recipe runs two sign-off runs side by side, which the machine holds only when nothing else large runs beside
+  it.
 - **DRC windows (finding F6).** The sign-off command runs the deck on a draw of 98 of the die's 486 windows of 10 um,
   weighted towards windows with more layout. On A's layout (unchanged since release 1.1), 11 draws covered 258 of the
   486 windows, and on the grade's 9 draws covered 259; on each, all 16 windows that hold a notch pin were drawn. B's
   stream is the same as A's in all 16 notch pin windows and C's differs in one, which C's own draw covered. The windows
-  of the ECOs' own cells and wires were drawn only by the default draws of B and C. No draw found a violation. Record:
-  runs/drc_windows.rst.
+  of the ECOs' own cells and wires were drawn only by the default draws of B and C. On the derivative, 12 draws covered 251 of its 425 windows, all 14 notch pin windows among them.
+  No draw found a violation. Record: runs/drc_windows.rst.
 - **Grade's shift SDC view.** No register's clock arrival lies within 1 ps of the sign-off helper's picks at all three
   corners in the grade's shift mode (nearest 1.20 ps), so that view counts from a register with a +3.69 ps offset on
   its `clk` budgets and is within 0.89 ps of sign-off's port slacks (doc/integration.rst, Speed grade at 1.25 GHz).
 - **ECO 1 margin.** The magnitude limit costs the gathered-register-to-boxplus stage 155 ps of its 208 ps in A; 52.7 ps
   are left at SS in B and C (runs/worst_paths.rst). In the grade that stage has 100.0 ps.
-- **Estimates.** SRAM timing (typical views only), power (139 mW of C's 174 mW and 149 mW of the grade's 187 mW are
-  the macros' placeholder figures) and static IR drop (ideal supplies at the M9 pins).
+- **Estimates.** SRAM timing (typical views only), power (139 mW of C's 174 mW, 149 mW of the grade's 187 mW
+  and 111.7 mW of the derivative's 139.0 mW are the macros' placeholder figures) and static IR drop (ideal supplies at the M9 pins).
 
 ## Using the repository
 
@@ -107,7 +115,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The project's synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are listed in tools/README.rst.
 
-- `make test` is what CI runs (through .ci/run, 797 s on a clean clone with an empty HOME beside a release run): the
+- `make test` is what CI runs (through .ci/run, 974 s on a clean clone of 0d968d3 with an empty HOME beside a release run): the
   sign-off command's lock, design, bench, coverage and mutant checks on the RTL, its lock, design and bench checks on
   the patched copies of revisions B and C, on the grade's sources at 0.800 ns and on the derivative's at eight lanes, the flow through detailed placement
   with the floorplan check and its failing cases, equivalence of the placed netlist with the RTL, and the sign-off command's early checks
@@ -117,7 +125,7 @@ equivalence tools, their versions and which one runs each step are listed in too
   on it (build/ermine_swc_eco1/, build/ermine_swc_eco2/); `make handoff`, `make eco1_handoff` and `make eco2_handoff`
   write and check each revision's hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC by
   mode) into its handoff/ folder.
-- `make signoff` is the release run described above (about 2.4 hours on 8 threads, 8,562 s for release 1.2); each step
+- `make signoff` is the release run described above (about 3.7 hours on 8 threads for release 1.3); each step
   runs even when an earlier one fails, and the closing lines list every step and verdict.
 - `make grade` builds the 1.25 GHz speed grade in build/ermine_swc_1250/ (revision C's RTL, synthesized and laid out
   at 0.800 ns with the block's stage scripts and the grade's mode SDCs in constraints/ermine_swc_1250/);
