@@ -104,7 +104,7 @@ equiv: $(EQUIV_DIR)/equivalent
 
 # What CI runs on every landing. Each step runs even when an earlier one fails, and the
 # closing line counts them.
-CI_STEPS := ci_function ci_eco_function ci_grade_function ci_l8_function place floorplan_check_bad ci_equiv ci_early
+CI_STEPS := ci_function ci_eco_function ci_grade_function ci_l8_function packer_bench place floorplan_check_bad ci_equiv ci_early
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test $(CI_STEPS)

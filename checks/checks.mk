@@ -118,6 +118,38 @@ reset_sim_bad: $(CELL_MODELS)
 	  --out $(CHECKS_WORK)/reset_sim_bad/layout.v
 	$(call reset_sim_run,$(CHECKS_WORK)/reset_sim_bad/layout.v,$(CHECKS_WORK)/reset_sim_bad/layout,fail)
 
+# Packer unit bench: $(call packer_bench_run,PACKER,DIR,EXPECT)
+# A mutant can loop within one time step, where the bench's watchdog never fires, so the
+# simulator also gets a limit in seconds.
+PACKER_BENCH_DIR := build/packer_bench
+define packer_bench_run
+	@$(call require,packer_bench,rtl/ermine_pkg.sv $(1) tb/packer_tb.sv)
+	@mkdir -p $(2)
+	@echo "packer_bench on $(1)"
+	@printf '%s\n' rtl/ermine_pkg.sv $(1) tb/packer_tb.sv > $(2)/files.f
+	@timeout 120 $(SIM) -f $(2)/files.f --top packer_tb --seed 1 > $(2)/sim.log 2>&1; status=$$?; \
+	  $(call judge,packer_bench,$(2)/sim.log,$$status,$(3))
+endef
+
+# Mutated copy of the packer from tests/cases/CASE.sed: $(call packer_mutant_run,CASE)
+define packer_mutant_run
+	@$(call require,packer_bench,tests/cases/$(1).sed)
+	@mkdir -p $(PACKER_BENCH_DIR)/$(1)
+	@sed -f tests/cases/$(1).sed rtl/packer.sv > $(PACKER_BENCH_DIR)/$(1)/packer.sv
+	@! cmp -s rtl/packer.sv $(PACKER_BENCH_DIR)/$(1)/packer.sv || \
+	  { echo "FAIL packer_bench: tests/cases/$(1).sed changes nothing in rtl/packer.sv"; exit 1; }
+	$(call packer_bench_run,$(PACKER_BENCH_DIR)/$(1)/packer.sv,$(PACKER_BENCH_DIR)/$(1),fail)
+endef
+
+# The RTL, then the four packer mutants that no port of the block shows
+.PHONY: packer_bench
+packer_bench:
+	$(call packer_bench_run,rtl/packer.sv,$(PACKER_BENCH_DIR)/rtl,pass)
+	$(call packer_mutant_run,packer_held_stuck)
+	$(call packer_mutant_run,packer_write_stuck)
+	$(call packer_mutant_run,packer_new_word_stuck)
+	$(call packer_mutant_run,packer_same_word_stuck)
+
 # SLVT share: $(call slvt_share_run,NETLIST,DIR,EXPECT)
 define slvt_share_run
 	@mkdir -p $(2)

@@ -117,7 +117,8 @@ equivalence tools, their versions and which one runs each step are listed in too
 
 - `make test` is what CI runs (through .ci/run, 974 s on a clean clone of 0d968d3 with an empty HOME beside a release run): the
   sign-off command's lock, design, bench, coverage and mutant checks on the RTL, its lock, design and bench checks on
-  the patched copies of revisions B and C, on the grade's sources at 0.800 ns and on the derivative's at eight lanes, the flow through detailed placement
+  the patched copies of revisions B and C, on the grade's sources at 0.800 ns and on the derivative's at eight lanes, the packer's unit bench on the RTL and on
+  four mutants that it must catch (tb/test_plan.rst, Packer unit bench), the flow through detailed placement
   with the floorplan check and its failing cases, equivalence of the placed netlist with the RTL, and the sign-off command's early checks
   on the placed design.
 - `make gds` builds every stage to a routed, streamed layout in build/ermine_swc/ (the last stage, flow/notch_pins.tcl,
