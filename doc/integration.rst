@@ -108,6 +108,22 @@ The drivers (``BUFx4_ASAP7_75t_R``) and loads in the views are those assumed for
 level the real drivers and loads replace them, and the Liberty views, which are written without the drivers, carry the
 block's timing arcs.
 
+Timing models
+-------------
+
+Each Liberty view is written in a session that has only its own corner's libraries loaded, from the functional mode's
+constraints without the drivers, so that no other corner's delays and no assumed driver reach its arcs. The arcs are
+nominal: the chip's on-chip variation derates apply to the block's cell as to any other. With 5% early and late on
+it, each view gives every port's setup and hold slack within 2 ps of the routed layout at the same corner. For
+revision A's views, ``clk`` to ``dec_rdata`` reads 468.1 ps latest and 284.1 ps earliest at SS, and 244.1 ps and 162.5
+ps at FF, on the layout and on the view alike.
+
+``make handoff`` checks this at SS, TT and FF. Both sides take the same plain constraints, which a model can carry:
+each clock at 10 ns on its port, every clocked port at a delay of 0 against its own clock, the mode's loads and
+derates, and no drivers. The layout is read with its extraction and the view on a top that holds only the block's
+cell. The comparison must also reject the SS view renamed as the FF view, which is the error of a fast view written
+with the slow corner loaded. It moves the read data's slack by about 227 ps.
+
 Pin order
 ---------
 

@@ -217,6 +217,73 @@ $(HANDOFF_SDC_CHECK): $(MODE_SLACKS) $(VIEW_SLACKS) flow/handoff_sdc_compare.tcl
 	  if [ $$status -ne 0 ]; then grep -E '^(FAIL|handoff_sdc)' $@.new; rm -f $@.new; else mv $@.new $@; fi; \
 	  exit $$status
 
+# Port slacks of each Liberty view against the routed layout at the same corner, both under
+# plain port constraints that the view can take (flow/handoff_session.tcl). A view written with
+# other corners loaded can carry the slow corner's arcs, which hides hold at the chip level.
+# Table pairs are named mode_liberty_CORNER (the layout) and view_liberty_CORNER (the view), so
+# that the port comparison of the SDC views serves, with a tolerance of 2 ps for the view's
+# tables.
+LIBERTY_DIR := $(HANDOFF_WORK)/liberty
+LIBERTY_TOLERANCE := 2.0
+LAYOUT_LIBERTY_SLACKS := $(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_DIR)/mode_liberty_$(corner).txt)
+VIEW_LIBERTY_SLACKS := $(patsubst $(LIBERTY_DIR)/mode_%,$(LIBERTY_DIR)/view_%,$(LAYOUT_LIBERTY_SLACKS))
+HANDOFF_LIBERTY_CHECK := $(HANDOFF_WORK)/liberty_check.rpt
+liberty_compare = HANDOFF_SLACK_DIR=$(1) HANDOFF_MODES=liberty HANDOFF_CORNERS="$(2)" HANDOFF_TOLERANCE=$(LIBERTY_TOLERANCE) \
+  HANDOFF_REFERENCE="the layout under the same constraints" HANDOFF_LABEL=handoff_liberty tclsh flow/handoff_sdc_compare.tcl
+
+# $(call liberty_run,SOURCE,CORNER,FOLDER,VIEWS,TIMER): one table, or the session's FAIL lines.
+# The layout is read in openroad, and a Liberty view in sta, which links a top without a technology.
+define liberty_run
+	@mkdir -p $(3)
+	@rm -f $@
+	@echo "liberty: $@"
+	@HANDOFF_SLACK_SOURCE=$(1) HANDOFF_MODE=liberty HANDOFF_CORNER=$(2) HANDOFF_TABLE=$@ HANDOFF_DIR=$(4) \
+	  HANDOFF_CELL=$(HANDOFF_CELL) RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
+	  $(5) flow/handoff_slack.tcl > $(3)/$(1)_$(2).log 2>&1 || \
+	  { grep -h '^FAIL' $(3)/$(1)_$(2).log || tail -20 $(3)/$(1)_$(2).log; exit 1; }
+endef
+LAYOUT_TIMER := openroad -no_init -no_splash -exit -threads $(THREADS)
+VIEW_TIMER := sta -no_init -no_splash -exit
+
+$(LIBERTY_DIR)/layout.sha256: $(LAYOUT_DIR)/11_finish.odb FORCE
+	$(call stamp,$(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).spef $(SLACK_SCRIPTS) $(VIEW_LIBERTY),$(HANDOFF_CORNERS))
+
+$(LAYOUT_LIBERTY_SLACKS): $(LIBERTY_DIR)/mode_liberty_%.txt: $(LIBERTY_DIR)/layout.sha256
+	$(call liberty_run,layout,$*,$(LIBERTY_DIR),$(HANDOFF_DIR),$(LAYOUT_TIMER))
+
+$(VIEW_LIBERTY_SLACKS): $(LIBERTY_DIR)/view_liberty_%.txt: $(HANDOFF_DIR)/$(HANDOFF_CELL)_%.lib \
+  $(HANDOFF_DIR)/$(HANDOFF_CELL).v $(SLACK_SCRIPTS)
+	$(call liberty_run,liberty,$*,$(LIBERTY_DIR),$(HANDOFF_DIR),$(VIEW_TIMER))
+
+$(HANDOFF_LIBERTY_CHECK): $(LAYOUT_LIBERTY_SLACKS) $(VIEW_LIBERTY_SLACKS) flow/handoff_sdc_compare.tcl
+	@rm -f $@
+	@$(call liberty_compare,$(LIBERTY_DIR),$(HANDOFF_CORNERS)) > $@.new; status=$$?; \
+	  if [ $$status -ne 0 ]; then grep -E '^(FAIL|handoff_liberty)' $@.new; rm -f $@.new; else mv $@.new $@; fi; \
+	  exit $$status
+
+# The same comparison must reject a fast view that carries the slow corner's arcs: the SS view
+# renamed to FF (tests/cases/handoff_liberty_slow_as_fast.sed), against the layout at FF
+LIBERTY_BAD_CASE := tests/cases/handoff_liberty_slow_as_fast.sed
+LIBERTY_BAD_DIR := $(HANDOFF_WORK)/liberty_bad
+LIBERTY_BAD := $(LIBERTY_BAD_DIR)/rejected.txt
+
+$(LIBERTY_BAD): $(LIBERTY_BAD_CASE) $(HANDOFF_LIBERTY_CHECK)
+	@rm -rf $(@D); mkdir -p $(@D)/views $(@D)/slack
+	@sed -f $(LIBERTY_BAD_CASE) $(HANDOFF_DIR)/$(HANDOFF_CELL)_SS.lib > $(@D)/views/$(HANDOFF_CELL)_FF.lib
+	@grep -q '^library ($(HANDOFF_CELL)_FF)' $(@D)/views/$(HANDOFF_CELL)_FF.lib || \
+	  { echo "FAIL $(LIBERTY_BAD_CASE) does not rename the SS view"; exit 1; }
+	@ln -s $(abspath $(HANDOFF_DIR))/$(HANDOFF_CELL).v $(@D)/views/
+	@ln -s $(abspath $(LIBERTY_DIR))/mode_liberty_FF.txt $(@D)/slack/
+	@HANDOFF_SLACK_SOURCE=liberty HANDOFF_MODE=liberty HANDOFF_CORNER=FF HANDOFF_TABLE=$(@D)/slack/view_liberty_FF.txt \
+	  HANDOFF_DIR=$(@D)/views HANDOFF_CELL=$(HANDOFF_CELL) RESULTS_DIR=$(LAYOUT_DIR) \
+	  $(VIEW_TIMER) flow/handoff_slack.tcl > $(@D)/view_FF.log 2>&1 || \
+	  { grep -h '^FAIL' $(@D)/view_FF.log || tail -20 $(@D)/view_FF.log; exit 1; }
+	@$(call liberty_compare,$(@D)/slack,FF) > $(@D)/compare.rpt; status=$$?; \
+	  grep -E '^FAIL' $(@D)/compare.rpt; \
+	  if [ $$status -eq 0 ] || ! grep -qE '^FAIL liberty at FF: the view moves port slack' $(@D)/compare.rpt; then \
+	    echo "FAIL the Liberty comparison did not reject $(LIBERTY_BAD_CASE)"; exit 1; fi; \
+	  echo "PASS the Liberty comparison rejected $(LIBERTY_BAD_CASE)" | tee $@
+
 # One cell name and one set of pins across the views, and the view's stream against the
 # signed-off stream, layer by layer
 VIEWS_SCRIPT := flow/handoff_views.py
@@ -290,17 +357,17 @@ $(PIN_ORDER_BAD): $(PIN_ORDER_BAD_CASE) $(PIN_ORDER)
 	  $(call views_reject,$(@D)/check.log,pin order,$(PIN_ORDER_BAD_CASE))
 
 # Files of earlier hand-offs that are no view now are taken out of the folder
-handoff: $(HANDOFF_MANIFEST) $(HANDOFF_CHECK) $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE) \
-  $(HANDOFF_NAMES) $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD) $(PIN_ORDER) $(PIN_ORDER_BAD)
+handoff: $(HANDOFF_MANIFEST) $(HANDOFF_CHECK) $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_LIBERTY_CHECK) \
+  $(LIBERTY_BAD) $(HANDOFF_ROUTE) $(HANDOFF_NAMES) $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD) $(PIN_ORDER) $(PIN_ORDER_BAD)
 	@for file in $(HANDOFF_DIR)/*; do \
 	  case " $(notdir $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST) $(HANDOFF_WORK)) " in \
 	    *" $$(basename $$file) "*) ;; \
 	    *) echo "handoff: $$file is no view, removed"; rm -f $$file ;; \
 	  esac; \
 	done
-	@grep -hE '^(PASS|FAIL|NOTE|clock to|handoff_check|handoff_sdc|handoff_views|handoff_pin_order)' $(HANDOFF_CHECK) \
-	  $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_ROUTE) $(HANDOFF_NAMES) $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD) \
-	  $(PIN_ORDER) $(PIN_ORDER_BAD)
+	@grep -hE '^(PASS|FAIL|NOTE|clock to|handoff_check|handoff_sdc|handoff_liberty|handoff_views|handoff_pin_order)' $(HANDOFF_CHECK) \
+	  $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_LIBERTY_CHECK) $(LIBERTY_BAD) $(HANDOFF_ROUTE) $(HANDOFF_NAMES) \
+	  $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD) $(PIN_ORDER) $(PIN_ORDER_BAD)
 
 # The comparison must reject each broken copy of the functional view in tests/cases: at SS,
 # against the layout's own table, it either reports a port group outside 1 ps or a view that

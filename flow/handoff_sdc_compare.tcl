@@ -3,7 +3,8 @@
 set slack_dir $::env(HANDOFF_SLACK_DIR)
 set modes $::env(HANDOFF_MODES)
 set corners $::env(HANDOFF_CORNERS)
-set tolerance 1.0
+set tolerance [expr {[info exists ::env(HANDOFF_TOLERANCE)] ? $::env(HANDOFF_TOLERANCE) : 1.0}]
+set reference_text [expr {[info exists ::env(HANDOFF_REFERENCE)] ? $::env(HANDOFF_REFERENCE) : "the mode's own constraints"}]
 set failures 0
 
 # Port groups by interface, in the order of the table
@@ -143,10 +144,10 @@ foreach mode $modes {
       puts "FAIL $mode at $corner: the view moves port slack by more than $tolerance ps in [join $outside {, }]"
       incr failures
     } else {
-      puts "PASS $mode at $corner: [dict size $reference] ports within $tolerance ps of the mode's own constraints"
+      puts "PASS $mode at $corner: [dict size $reference] ports within $tolerance ps of $reference_text"
     }
   }
 }
 
-puts "handoff_sdc: [expr {[llength $modes] * [llength $corners] - $failures}] passed, $failures failed"
+puts "[expr {[info exists ::env(HANDOFF_LABEL)] ? $::env(HANDOFF_LABEL) : "handoff_sdc"}]: [expr {[llength $modes] * [llength $corners] - $failures}] passed, $failures failed"
 exit [expr {$failures > 0}]

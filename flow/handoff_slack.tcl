@@ -41,8 +41,17 @@ if {$source eq "view"} {
 } elseif {$source eq "mode"} {
   # The routed layout as sign-off reads it
   read_mode_session $mode
+} elseif {$source eq "layout"} {
+  # The routed layout under the plain port constraints
+  read_layout
+  plain_port_constraints
+  read_spef $::results_dir/final/$::design.spef
+} elseif {$source eq "liberty"} {
+  # The Liberty view of this corner alone under the same constraints
+  read_liberty_view [file normalize $::env(HANDOFF_DIR)] $::env(HANDOFF_CELL) $corner [file dirname [file normalize $table_file]]
+  plain_port_constraints
 } else {
-  stop "HANDOFF_SLACK_SOURCE is $source, not view or mode"
+  stop "HANDOFF_SLACK_SOURCE is $source, not view, mode, layout or liberty"
 }
 
 # Slacks are read from the timer's graph, which these reports bring up to date
@@ -50,7 +59,8 @@ report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 
 set table [open $table_file.new w]
-puts $table "# $mode at $corner under the [expr {$source eq "view" ? "hand-off view" : "mode's own constraints"}]: port, setup slack, hold slack (ps)"
+set described [dict get {view "hand-off view" mode "mode's own constraints" layout "plain port constraints on the layout" liberty "plain port constraints on the Liberty view"} $source]
+puts $table "# $mode at $corner under the $described: port, setup slack, hold slack (ps)"
 set count 0
 set held {}
 set clocks {}
