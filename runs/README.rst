@@ -251,7 +251,7 @@ cells with taps, without macros. Each run has a short record beside this file.
      - derivative.rst, drc_windows.rst
    * - release 1.3, revisions A / B / C, the 1.25 GHz grade and the eight-lane derivative
      - 10 / 8
-     - sign-off and ``--release`` (PASS, all five; B's recorded run killed for memory and run again); 33 of 35 release steps
+     - sign-off and ``--release`` (PASS, all five); 35 of 35 release steps at f760b03
      - +111.3 / +52.7 / +52.7 / +67.7 / +132.3
      - 0
      - FF: +10.7 / +11.6 / +10.9 / +10.3 / +10.1

@@ -8,7 +8,7 @@ revision C (level ``ermine_swc_l8``, runs/derivative.rst).
 Build
 -----
 
-A clean clone of commit 0d968d3, with build/ an empty folder, ran ``make signoff THREADS=8`` in about 3.7 hours (13,300 s to the excerpt step): every stage
+A clean clone of commit f760b03, with build/ an empty folder, ran ``make signoff THREADS=8`` in about 4.0 hours (14,544 s): every stage
 to GDS, both ECOs, the grade's and the derivative's layouts; then three lanes side by side, the sign-off command on
 each of the five configurations with ``--record``, the release bars (``--release``) on each once its recorded run had
 ended, and the equivalence and hand-off views of each; then the project's own checks, the worst paths, revision C at
@@ -21,7 +21,7 @@ the grade's period, the grade's and the derivative's cost, the log excerpt and t
    PASS grade
    PASS l8
    PASS signoff_base
-   FAIL signoff_eco1
+   PASS signoff_eco1
    PASS signoff_eco2
    PASS signoff_grade
    PASS signoff_l8
@@ -50,34 +50,17 @@ the grade's period, the grade's and the derivative's cost, the log excerpt and t
    PASS grade_cost
    PASS l8_cost
    PASS signoff_excerpt
-   (release_table: did not run, see below)
+   PASS release_table
 
-   signoff: 33 steps passed, 2 failed   (FAIL signoff_eco1; release_table never ran)
+   signoff: 35 steps passed, 0 failed
 
-The recipe did not reach its closing lines: its table step, ``release_table``, matched the pattern by which the recipe
-tells a release-bars step (``release_*``), so it waited for a recorded run named ``signoff_table`` that never comes.
-The recipe was stopped there, and ``make release_table`` on the same build wrote the table from that build's reports
-(30 rows; the README's table is that file). The recipe now names the release-bars steps exactly; that fix came after
-the release and was not run as a whole release.
-
-**One step failed and one did not run, and this release is short of the rule that every step passes at one commit.** The recorded
-sign-off run of revision B (``signoff_eco1``) was killed by the kernel when the machine ran out of memory 10 minutes
-into it (``Out of memory: Killed process ... (python3) ... anon-rss:7463588kB``), while revision A's release bars ran
-beside it and two further DRC draws of the derivative (below) ran on the same machine beside the release. Its log ends
-after ``PASS frozen`` with ``Killed``. Once the sign-off lane had ended, and before the last steps, ``make
-signoff_eco1 THREADS=8`` was run again in the same build at the same commit; it passed with ``--record``, and the
-worst paths, the excerpt and the table read that run:
-
-.. code-block:: text
-
-   SIGNOFF PASS ermine_swc-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record   (run again)
-
-B's release bars (``release_eco1``) had run before that, against B's row of runs/signoff.csv as committed from
-release 1.2, and passed; the run again wrote the same figures into the row. An earlier start of this release run, at
-78fb0c6, had stopped when the disk filled with the windows of DRC draws and was thrown away; 0d968d3 adds only the
-README's pictures to it. To save time, the derivative's hand-off target was started by hand in the same build once
-B's and C's views were written, so that the lane's ``l8_handoff`` step found its views built and ran its checks'
-report.
+All 35 steps passed at one commit, the table step included, with the lock compared in each recorded run, and the
+release bars of each level ran only after its recorded run had ended. Only a CI run of 15 minutes ran beside the
+release, in the views lane after the last recorded run and release bars had ended. Memory was the limit: with two sign-off runs side by side and the views lane, the machine's 47 GB were in use
+up to 48.1 of 48.3 GiB (at 23:18, a log of ``free`` every 30 s), without a process killed. A first start of this
+release at 0156b8e was stopped after 45 minutes and thrown away, because revision A's release bars were killed by the
+kernel's out-of-memory handling while a CI run and two timing sessions ran beside it. f760b03 adds to 0156b8e the
+packer's unit bench (CI only) and the Liberty views' comparison with the layout in the hand-off step.
 
 Layouts
 -------
@@ -104,7 +87,7 @@ derivative's against its own limits (signoff/ermine_swc_l8.limits.toml).
 .. code-block:: text
 
    SIGNOFF PASS ermine_swc-base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS ermine_swc-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record   (run again)
+   SIGNOFF PASS ermine_swc-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ermine_swc-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ermine_swc_1250: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ermine_swc_l8: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -117,8 +100,9 @@ derivative's against its own limits (signoff/ermine_swc_l8.limits.toml).
 The derivative's recorded run: setup +132.3 ps at SS, +226.7 at TT and +267.3 at FF; hold +34.4, +19.5 and +10.1 ps;
 shift +608.2 ps setup at SS and +10.1 ps hold at FF; 40,762 cells at synthesis of the 82,000 planned and 48,236
 placed; die 38,660.6 um2 against the goal of 38,665; the locked bench at eight lanes with a round every 256 cycles and
-268 cycles of latency; the frozen check against its own filled database. The same three packer mutants survive on the
-derivative as on the other levels (tb/test_plan.rst, Mutants).
+268 cycles of latency; the frozen check against its own filled database. Sign-off's draw leaves the same three packer
+mutants as survivors on the derivative as on the other levels, which no port shows; the packer's unit bench, in CI,
+catches them and a fourth from another draw (tb/test_plan.rst, Packer unit bench).
 
 Own checks
 ----------
@@ -166,8 +150,20 @@ Each level's hand-off step:
    PASS extraction: *DESIGN ermine_swc_l8, 750 *PORTS, the abstract signal pins
    PASS stream: 44 layers and 752 texts of ermine_swc_l8 the same as the signed-off ermine_swc
    handoff_pin_order: 4 passed, 0 failed                                  (every level)
+   handoff_liberty: 3 passed, 0 failed                                    (every level: SS, TT and FF, every port within 2 ps)
+   PASS the Liberty comparison rejected tests/cases/handoff_liberty_slow_as_fast.sed                            (every level)
 
 The cross-view checks (names and shapes) and the pin-order check each rejected their broken copy on every level.
+
+Each Liberty view against the routed layout at its own corner (doc/integration.rst, Timing models), the largest difference of a port's setup or hold slack:
+
+.. code-block:: text
+
+   A          SS 1.59 ps   TT 1.20 ps   FF 0.91 ps
+   B          SS 1.59 ps   TT 1.20 ps   FF 0.92 ps
+   C          SS 1.59 ps   TT 1.20 ps   FF 0.91 ps
+   grade      SS 1.58 ps   TT 0.90 ps   FF 0.61 ps
+   derivative SS 1.42 ps   TT 0.78 ps   FF 0.56 ps
 
 DRC windows
 -----------
@@ -195,7 +191,7 @@ The derivative's folder, build/ermine_swc_l8/handoff, from its manifest.txt, wit
    ermine_swc_l8_func.sdc          6,383  701ea3194f43b9c21afb6907a849bbdc287faad6f84215cde9d70f48775700e4
    ermine_swc_l8_shift.sdc         4,717  6206721c196d46f72074f2ed20efb7eb001b62957f26392d63a540adff273532
 
-Every view names the cell ``ermine_swc_l8``. The renamed stream is written anew, so its bytes differ from the
+These are the same files, byte for byte, as in the release build of 0d968d3. Every view names the cell ``ermine_swc_l8``. The renamed stream is written anew, so its bytes differ from the
 signed-off stream's (build/ermine_swc_l8/final/ermine_swc.gds), while its shapes are the same on every layer.
 
 Against release 1.2
@@ -203,6 +199,7 @@ Against release 1.2
 
 - A, B, C and the grade: final layouts and all hand-off files unchanged.
 - New: the derivative, its configuration, limits, sources, layout, views and checks; the release bars run inside
-  ``make signoff``; the hand-off checks of names across views, of the renamed stream's shapes and of the pin order.
+  ``make signoff``; the hand-off checks of names across views, of the renamed stream's shapes and of the pin order, and of
+  each Liberty view against the layout at its corner, with its failing case; the packer's unit bench in CI.
 - The README's table gains the derivative's column and rows of the release bars, lanes and macros, outline and
   starting utilization; runs/worst_paths.rst gains the derivative's column.

@@ -223,7 +223,7 @@ module packer_tb;
 
   // Rounds with gaps or back to back, resets in rounds and between them. After a reset the
   // rounds count from slot 0 again. Where a round follows the last one directly, it sometimes
-  // keeps its slot and starts in the word held at the end, which the issue never gives.
+  // keeps its slot and starts in the word held at the end, which the issue controller never gives.
   function automatic void build_schedule();
     int slot;
     int gap;
