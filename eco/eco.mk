@@ -49,7 +49,7 @@ $(1)_synth: $$($(1)_DIR)/src/design.json
 # The ECO stage on the start revision's final database
 $(1)_START := $$($($(1)_FROM)_LAYOUT)
 $(1)_STAGE_INPUTS := $$($(1)_START)/11_finish.odb $$($(1)_START)/scan_chains.txt flow/eco.tcl \
-  eco/$(1)/change.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS)
+  eco/$(1)/change.tcl flow/eco_procs.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS)
 
 $$($(1)_DIR)/11_finish.sha256: $$($(1)_START)/11_finish.odb FORCE
 	$$(call stamp,$$($(1)_STAGE_INPUTS),$(LAYOUT_SETTINGS))
