@@ -80,6 +80,7 @@ synth: $(SYNTH_NETLIST)
 -include eco/eco.mk
 -include flow/grade.mk
 -include flow/derivative.mk
+-include flow/spare.mk
 
 # Equivalence of the RTL with NETLIST, by default the synthesis netlist
 NETLIST ?= $(SYNTH_NETLIST)

@@ -8,8 +8,11 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl $(LEVEL_SETTINGS)
 # A level's flow SDC sets its core period and sources the block's
 FLOW_CONSTRAINTS := $(FLOW_SDC) $(filter-out $(FLOW_SDC),constraints/flow.sdc) $(wildcard constraints/*.tcl)
 LAYOUT_SETTINGS := $(PNR_VERSION) THREADS=$(THREADS)
+# A level with spare cells (SPARE_CELLS) places them between the scan swap and global placement
+SPARE_CELLS ?=
+PLACE_START := $(if $(SPARE_CELLS),5_spares,5_scan_swap)
 LAYOUT_ENV := SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) RESULTS_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
-  LEVEL_SETTINGS=$(LEVEL_SETTINGS) MODE_SDC_DIR=$(MODE_SDC_DIR)
+  LEVEL_SETTINGS=$(LEVEL_SETTINGS) MODE_SDC_DIR=$(MODE_SDC_DIR) PLACE_START=$(PLACE_START)
 
 # Netlist that CI proves equal to the RTL: the last one before the clock tree
 PLACE_NETLIST := $(LAYOUT_DIR)/8_detail_place.v
@@ -38,7 +41,25 @@ $(eval $(call layout_stage,2_macros,macros,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pins,pins,$(LAYOUT_DIR)/2_macros.odb))
 $(eval $(call layout_stage,4_pdn,pdn,$(LAYOUT_DIR)/3_pins.odb))
 $(eval $(call layout_stage,5_scan_swap,scan_swap,$(LAYOUT_DIR)/4_pdn.odb))
-$(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/5_scan_swap.odb))
+ifneq ($(SPARE_CELLS),)
+# A trial of the placement stage without spares, in a folder of its own: its DEF shows where the
+# logic lands, and the spare stage puts its clusters there
+SPARE_TRIAL_DIR := $(LAYOUT_DIR)/spare_trial
+SPARE_TRIAL_ENV := $(subst RESULTS_DIR=$(LAYOUT_DIR),RESULTS_DIR=$(SPARE_TRIAL_DIR),$(subst PLACE_START=$(PLACE_START),PLACE_START=5_scan_swap,$(LAYOUT_ENV)))
+$(SPARE_TRIAL_DIR)/6_place.sha256: $(LAYOUT_DIR)/5_scan_swap.odb FORCE
+	$(call stamp,$(LAYOUT_DIR)/5_scan_swap.odb flow/place.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),$(LAYOUT_SETTINGS))
+
+$(SPARE_TRIAL_DIR)/6_place.def: $(SPARE_TRIAL_DIR)/6_place.sha256
+	@mkdir -p $(SPARE_TRIAL_DIR)/logs
+	@rm -f $@
+	@cp $(LAYOUT_DIR)/5_scan_swap.odb $(SPARE_TRIAL_DIR)/5_scan_swap.odb
+	@echo "spare trial: $@"
+	@$(SPARE_TRIAL_ENV) $(PNR) flow/place.tcl > $(SPARE_TRIAL_DIR)/logs/6_place.log 2>&1 || \
+	  { grep -h 'FLOW ERROR' $(SPARE_TRIAL_DIR)/logs/6_place.log || tail -20 $(SPARE_TRIAL_DIR)/logs/6_place.log; exit 1; }
+
+$(eval $(call layout_stage,5_spares,spares,$(LAYOUT_DIR)/5_scan_swap.odb flow/spare_mix.tsv $(SPARE_TRIAL_DIR)/6_place.def))
+endif
+$(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/$(PLACE_START).odb))
 $(eval $(call layout_stage,7_scan_stitch,scan_stitch,$(LAYOUT_DIR)/6_place.odb))
 $(eval $(call layout_stage,8_detail_place,detail_place,$(LAYOUT_DIR)/7_scan_stitch.odb))
 $(eval $(call layout_stage,9_cts,cts,$(LAYOUT_DIR)/8_detail_place.odb))

@@ -20,6 +20,7 @@ INTERFACES = [
     ("APB", 0x56B4E9, ("p*",)),
     ("clock, reset", 0x999933, ("clk", "rst_n")),
 ]
+SPARE_COLOURS = [("lane", 0xE69F00), ("gather", 0xA6761D), ("csr", 0xE7298A), ("grid", 0x66A61E)]
 DENSITY_STEPS = [0.1, 0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 0.8]
 # Lower limits of the bands, each taking values above its limit up to the next
 CONGESTION_STEPS = [(0.3, 0xFFF8DC), (0.5, 0xFEE391), (0.7, 0xFDB863), (0.85, 0xE66101), (0.95, 0xB2182B),
@@ -247,6 +248,21 @@ def floorplan(args):
         print(f"error: {len(unknown)} pin(s) of no known interface, such as {unknown[0]}")
         return 1
 
+    # Spare clusters, where the layout has them: each cluster's extent by kind, and the spares in use
+    spares = records.get("spare", [])
+    spare_layers = {kind: canvas.layer(colour, width=2, hollow=True, on_top=True) for kind, colour in SPARE_COLOURS}
+    used_layer = canvas.layer(0xD01010, on_top=True)
+    extents = {}
+    for cluster, used, *box in spares:
+        x0, y0, x1, y1 = map(float, box)
+        low = extents.get(cluster, (x0, y0, x1, y1))
+        extents[cluster] = (min(low[0], x0), min(low[1], y0), max(low[2], x1), max(low[3], y1))
+        if used == "1":
+            canvas.box(used_layer, x0 - 0.3, y0 - 0.3, x1 + 0.3, y1 + 0.3)
+    for cluster, (x0, y0, x1, y1) in extents.items():
+        kind = cluster.rstrip("0123456789")
+        canvas.box(spare_layers[kind], x0 - 0.5, y0 - 0.5, x1 + 0.5, y1 + 0.5)
+
     notch_text = canvas.layer(0x808080, width=0, on_top=True)
     canvas.text(notch_text, (notch_x + width) / 2, (notch_y + height) / 2, "notch (decoder)", "center")
 
@@ -257,6 +273,11 @@ def floorplan(args):
                                  (crossbar_layer, "crossbar")], scale)
     legend_row(canvas, left, y - line, [(None, "pins:")] + [(pin_layers[name], name) for name, _, _ in INTERFACES],
                scale)
+    if spares:
+        area = db.DBox(area.left, area.bottom - line, area.right, area.top)
+        legend_row(canvas, left, y - 3 * line, [(None, "spares:")] + [(spare_layers[kind], f"{kind} cluster")
+                                                                      for kind, _ in SPARE_COLOURS]
+                   + [(used_layer, "spare in use")], scale)
     x = legend_row(canvas, left, y - 2 * line, [(None, f"cell density {DENSITY_STEPS[0]:.0%}")], scale)
     swatch = 10.0 / scale
     x -= 12 / scale

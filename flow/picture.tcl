@@ -90,6 +90,26 @@ foreach inst [$block getInsts] {
   puts $out [join [list cell $group {*}[box_of $inst]]]
 }
 
+# Spare cells by cluster, and whether a change uses them: a gate once its output drives a net, a
+# flop once its D has left the cluster's tie
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([a-z]+\d*)_} [$inst getName] -> cluster]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set used 0
+  if {[string match SDF* $master]} {
+    set used [expr {![string match spare_*_low [[[$inst findITerm D] getNet] getName]]}]
+  } elseif {![string match TIE* $master]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+  }
+  puts $out [join [list spare $cluster $used {*}[box_of $inst]]]
+}
+
 close $out
 
 puts "picture data: [dict get $counts logic] logic cells, [dict get $counts crossbar] crossbar cells"

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage $results_dir/5_scan_swap.odb
+open_stage $results_dir/$place_start.odb
 
 check_constrained
 check_macros

@@ -111,7 +111,8 @@ set scan_enable_leaf_fanout 32
 set scan_enable_trunk_fanout 16
 set sync_first_stage_pattern {*.meta*}
 
-# Placement
+# Placement. A level with spare cells starts it from their stage's database.
+set place_start [expr {[info exists ::env(PLACE_START)] ? $::env(PLACE_START) : "5_scan_swap"}]
 set port_buffer BUFx3_ASAP7_75t_R
 set place_density 0.62
 set slew_margin 10
