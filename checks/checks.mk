@@ -118,6 +118,17 @@ reset_sim_bad: $(CELL_MODELS)
 	  --out $(CHECKS_WORK)/reset_sim_bad/layout.v
 	$(call reset_sim_run,$(CHECKS_WORK)/reset_sim_bad/layout.v,$(CHECKS_WORK)/reset_sim_bad/layout,fail)
 
+# The final netlist with the reset of the flop on one D net cut (a lane's saturation flag, say),
+# whose SATURATION read must then fail
+RESET_CUT_NET ?= eco2_lane0_flag_d_net
+.PHONY: reset_sim_flag_bad
+reset_sim_flag_bad: $(CELL_MODELS)
+	@$(call require,reset_sim,$(CHECK_NETLIST))
+	@mkdir -p $(CHECKS_WORK)/reset_sim_flag_bad
+	@python3 tests/cases/reset_cut.py --netlist $(CHECK_NETLIST) --models $(CELL_MODELS) --d-net $(RESET_CUT_NET) \
+	  --out $(CHECKS_WORK)/reset_sim_flag_bad/layout.v
+	$(call reset_sim_run,$(CHECKS_WORK)/reset_sim_flag_bad/layout.v,$(CHECKS_WORK)/reset_sim_flag_bad/layout,fail)
+
 # Packer unit bench: $(call packer_bench_run,PACKER,DIR,EXPECT)
 # A mutant can loop within one time step, where the bench's watchdog never fires, so the
 # simulator also gets a limit in seconds.

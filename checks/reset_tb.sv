@@ -109,13 +109,40 @@ module reset_tb #(
     end
   end
 
+  // One APB read, which crosses into the core and back
+  task automatic apb_read(input logic [15:0] address, output logic done, output logic [31:0] data,
+                          output logic error, output int waited);
+    @(negedge pclk);
+    psel = 1'b1;
+    pwrite = 1'b0;
+    paddr = address;
+    @(negedge pclk);
+    penable = 1'b1;
+    done = 1'b0;
+    for (waited = 0; waited < READ_TIMEOUT && !done; waited++) begin
+      @(negedge pclk);
+      done = pready === 1'b1;
+    end
+    data = prdata;
+    error = pslverr;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 'x;
+    paddr = 'x;
+  endtask
+
   initial begin
     int passed;
     int failed;
     int waited;
+    int saturation_waited;
     logic read_done;
     logic [31:0] status_word;
     logic status_error;
+    logic saturation_done;
+    logic [31:0] saturation_word;
+    logic saturation_error;
 
     passed = 0;
     failed = 0;
@@ -130,25 +157,9 @@ module reset_tb #(
     checking = 1'b1;
     #(QUIET_NS);
 
-    // One APB read of STATUS, which crosses into the core and back
-    @(negedge pclk);
-    psel = 1'b1;
-    pwrite = 1'b0;
-    paddr = 16'h8008;
-    @(negedge pclk);
-    penable = 1'b1;
-    read_done = 1'b0;
-    for (waited = 0; waited < READ_TIMEOUT && !read_done; waited++) begin
-      @(negedge pclk);
-      read_done = pready === 1'b1;
-    end
-    status_word = prdata;
-    status_error = pslverr;
-    @(negedge pclk);
-    psel = 1'b0;
-    penable = 1'b0;
-    pwrite = 'x;
-    paddr = 'x;
+    // STATUS, then SATURATION, whose lane flags the core reset clears where the revision has them
+    apb_read(16'h8008, read_done, status_word, status_error, waited);
+    apb_read(16'h800c, saturation_done, saturation_word, saturation_error, saturation_waited);
     repeat (4) @(negedge pclk);
     checking = 1'b0;
 
@@ -169,6 +180,14 @@ module reset_tb #(
       failed++;
       $display("FAIL STATUS read: %s, pslverr %b, data %08h", read_done ? "answered" : "no answer",
                status_error, status_word);
+    end
+    if (saturation_done && saturation_word === 32'h0 && saturation_error === 1'b0) begin
+      passed++;
+      $display("PASS SATURATION read: OKAY after %0d wait cycles, all %0d lane flags clear", saturation_waited, LANES);
+    end else begin
+      failed++;
+      $display("FAIL SATURATION read: %s, pslverr %b, data %08h", saturation_done ? "answered" : "no answer",
+               saturation_error, saturation_word);
     end
     $display("reset_sim: %0d passed, %0d failed", passed, failed);
     if (failed > 0) begin

@@ -338,6 +338,29 @@ $(SHAPES_BAD): $(SHAPES_BAD_CASE) $(HANDOFF_SHAPES)
 	@$(call shapes_command,$(VIEWS_BAD_DIR)/shapes/$(notdir $(GDS_VIEW))) > $(VIEWS_BAD_DIR)/shapes.log 2>&1; \
 	  $(call views_reject,$(VIEWS_BAD_DIR)/shapes.log,shapes differ,$(SHAPES_BAD_CASE))
 
+# A metal-only revision (LAYER_BASE_GDS names its base's stream): every GDS layer on which its
+# stream differs from the base's, by name, which must all be metal or via layers; and the same
+# check on the stream with one cell instance moved by one site, which it must reject
+LAYER_BASE_GDS ?=
+ifneq ($(LAYER_BASE_GDS),)
+HANDOFF_LAYERS := $(HANDOFF_WORK)/layers.rpt
+LAYERS_BAD_CASE := tests/cases/handoff_stream_instance_moved.py
+LAYERS_BAD := $(VIEWS_BAD_DIR)/layers_rejected.txt
+KLAYOUT_LAYER_NAMES := $(PLATFORM_DIR)/KLayout/asap7.lyp
+layers_command = $(KLAYOUT_PYTHON) $(VIEWS_SCRIPT) layers --view $(1) --cell $(HANDOFF_CELL) --base $(LAYER_BASE_GDS) \
+  --base-cell $(DESIGN) --names $(KLAYOUT_LAYER_NAMES) --threads $(THREADS)
+
+$(HANDOFF_LAYERS): $(GDS_VIEW) $(LAYER_BASE_GDS) $(VIEWS_SCRIPT)
+	$(call views_run,$(call layers_command,$(GDS_VIEW)))
+
+$(LAYERS_BAD): $(LAYERS_BAD_CASE) $(HANDOFF_LAYERS)
+	@rm -rf $(VIEWS_BAD_DIR)/layers; mkdir -p $(VIEWS_BAD_DIR)/layers
+	@$(KLAYOUT_PYTHON) $(LAYERS_BAD_CASE) --in $(GDS_VIEW) --out $(VIEWS_BAD_DIR)/layers/$(notdir $(GDS_VIEW))
+	@$(call layers_command,$(VIEWS_BAD_DIR)/layers/$(notdir $(GDS_VIEW))) > $(VIEWS_BAD_DIR)/layers.log 2>&1; \
+	  $(call views_reject,$(VIEWS_BAD_DIR)/layers.log,below the first metal,$(LAYERS_BAD_CASE))
+endif
+HANDOFF_LAYER_CHECKS := $(HANDOFF_LAYERS) $(LAYERS_BAD)
+
 # Pins of the abstract along each edge in the order of the integration notes, for the lane count,
 # and the same check on the abstract with two pins traded
 PIN_ORDER := $(HANDOFF_WORK)/pin_order.rpt
@@ -358,7 +381,8 @@ $(PIN_ORDER_BAD): $(PIN_ORDER_BAD_CASE) $(PIN_ORDER)
 
 # Files of earlier hand-offs that are no view now are taken out of the folder
 handoff: $(HANDOFF_MANIFEST) $(HANDOFF_CHECK) $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_LIBERTY_CHECK) \
-  $(LIBERTY_BAD) $(HANDOFF_ROUTE) $(HANDOFF_NAMES) $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD) $(PIN_ORDER) $(PIN_ORDER_BAD)
+  $(LIBERTY_BAD) $(HANDOFF_ROUTE) $(HANDOFF_NAMES) $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD) $(PIN_ORDER) $(PIN_ORDER_BAD) \
+  $(HANDOFF_LAYER_CHECKS)
 	@for file in $(HANDOFF_DIR)/*; do \
 	  case " $(notdir $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST) $(HANDOFF_WORK)) " in \
 	    *" $$(basename $$file) "*) ;; \
@@ -367,7 +391,8 @@ handoff: $(HANDOFF_MANIFEST) $(HANDOFF_CHECK) $(ABSTRACT_BAD) $(HANDOFF_SDC_CHEC
 	done
 	@grep -hE '^(PASS|FAIL|NOTE|clock to|handoff_check|handoff_sdc|handoff_liberty|handoff_views|handoff_pin_order)' $(HANDOFF_CHECK) \
 	  $(ABSTRACT_BAD) $(HANDOFF_SDC_CHECK) $(HANDOFF_LIBERTY_CHECK) $(LIBERTY_BAD) $(HANDOFF_ROUTE) $(HANDOFF_NAMES) \
-	  $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD) $(PIN_ORDER) $(PIN_ORDER_BAD)
+	  $(NAMES_BAD) $(HANDOFF_SHAPES) $(SHAPES_BAD) $(PIN_ORDER) $(PIN_ORDER_BAD) $(HANDOFF_LAYER_CHECKS)
+	@$(if $(HANDOFF_LAYERS),grep -h '^layer ' $(HANDOFF_LAYERS))
 
 # The comparison must reject each broken copy of the functional view in tests/cases: at SS,
 # against the layout's own table, it either reports a port group outside 1 ps or a view that

@@ -1,4 +1,4 @@
-"""Hand-off views held against each other: one cell name and one set of pins in every view, and the stream's shapes against the signed-off stream."""
+"""Hand-off views held against each other: one cell name and one set of pins in every view, the stream's shapes against the signed-off stream, and the layers on which a metal-only revision's stream differs from its base's."""
 
 import argparse
 import re
@@ -224,6 +224,64 @@ def check_shapes(args):
            f"{'' if texts[0] == texts[1] else ', texts differ'}")
 
 
+def layer_names(path):
+    """Layer names of the kit's layer properties, by (layer, datatype): "M2 drawing", say."""
+    text = Path(path).read_text()
+    names = {}
+    for block in re.findall(r"<properties>(.*?)</properties>", text, re.S):
+        name = re.search(r"<name>\s*\d+\s*/\s*\d+\s+(.*?)</name>", block)
+        source = re.search(r"<source>(\d+)/(\d+)@", block)
+        if name and source:
+            names[(int(source.group(1)), int(source.group(2)))] = name.group(1).strip()
+    if not names:
+        raise ValueError(f"no layer names in {path}")
+    return names
+
+
+def check_layers(args):
+    """Every layer on which the view's stream differs from the base's, by name; only metal and via
+    layers may differ, since the base layers' masks are the base revision's."""
+    import klayout.db as db
+
+    names = layer_names(args.names)
+    layouts = []
+    for path, name in ((args.view, args.cell), (args.base, args.base_cell)):
+        layout = db.Layout()
+        layout.read(path)
+        tops = [cell.name for cell in layout.top_cells()]
+        if tops != [name]:
+            result(False, f"stream {path}: top cells {' '.join(tops) or 'none'}, not {name}")
+            return
+        layouts.append(layout)
+    keys = sorted({(info.layer, info.datatype) for layout in layouts
+                   for info in (layout.get_info(index) for index in layout.layer_indexes())})
+    store = db.DeepShapeStore()
+    store.threads = args.threads
+    differing = []
+    for key in keys:
+        regions = []
+        for layout in layouts:
+            index = layout.find_layer(key[0], key[1])
+            regions.append(db.Region(layout.top_cell().begin_shapes_rec(index), store) if index is not None else db.Region())
+        if not (regions[0] ^ regions[1]).is_empty():
+            differing.append(key)
+
+    # Routing layers are the metals and the vias between them; V0 and everything under the
+    # first metal belong to the cells
+    below = []
+    for key in differing:
+        name = names.get(key, "unnamed")
+        routing = re.match(r"(M[1-9]|V[1-9])\b", name) is not None
+        print(f"layer {key[0]}/{key[1]} {name}: shapes differ{'' if routing else ', below the first metal'}")
+        if not routing:
+            below.append(f"{key[0]}/{key[1]} {name}")
+    result(differing and not below,
+           f"stream of {args.cell} against {args.base}: {len(differing)} of {len(keys)} layers differ"
+           f"{', all of them metal or via' if differing and not below else ''}"
+           f"{', none at all' if not differing else ''}"
+           f"{', ' + str(len(below)) + ' below the first metal: ' + ', '.join(below) if below else ''}")
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -237,11 +295,18 @@ def main(argv):
     shapes.add_argument("--layout", required=True)
     shapes.add_argument("--layout-cell", required=True)
     shapes.add_argument("--threads", type=int, default=4)
+    layers = commands.add_parser("layers", help="the layers on which the view's stream differs from a base revision's")
+    layers.add_argument("--view", required=True)
+    layers.add_argument("--cell", required=True)
+    layers.add_argument("--base", required=True)
+    layers.add_argument("--base-cell", required=True)
+    layers.add_argument("--names", required=True, help="the kit's KLayout layer properties")
+    layers.add_argument("--threads", type=int, default=4)
     args = parser.parse_args(argv)
 
     # A view that is missing or can't be read fails the check
     try:
-        (check_names if args.command == "names" else check_shapes)(args)
+        {"names": check_names, "shapes": check_shapes, "layers": check_layers}[args.command](args)
     except Exception as error:
         result(False, f"{args.command}: {error}")
     print(f"handoff_views {args.command}: {failures} failed")

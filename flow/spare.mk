@@ -184,11 +184,23 @@ clear_paths:
 # The report of the spare cells in a level's final layout
 SPARE_REPORT := $(LAYOUT_DIR)/reports/spare_cells.rpt
 .PHONY: spare_cells_report
+SPARE_BAD_CASE := tests/cases/spare_listing_kind.sed
+SPARE_BAD_DIR := $(LAYOUT_DIR)/spare_report_bad
 spare_cells_report: $(LAYOUT_DIR)/11_finish.odb
 	@$(LAYOUT_ENV) openroad -no_init -no_splash -exit -threads $(THREADS) flow/spare_report.tcl \
 	  > $(LAYOUT_DIR)/logs/spare_report.log 2>&1; status=$$?; \
 	  grep -h -E '^(PASS|FAIL)' $(LAYOUT_DIR)/logs/spare_report.log || tail -20 $(LAYOUT_DIR)/logs/spare_report.log; \
 	  grep -h '^spare_report:' $(LAYOUT_DIR)/logs/spare_report.log || echo "spare_report: no result"; exit $$status
+	@mkdir -p $(SPARE_BAD_DIR)
+	@sed -f $(SPARE_BAD_CASE) $(LAYOUT_DIR)/spare_cells.txt > $(SPARE_BAD_DIR)/spare_cells.txt
+	@! cmp -s $(LAYOUT_DIR)/spare_cells.txt $(SPARE_BAD_DIR)/spare_cells.txt || \
+	  { echo "FAIL $(SPARE_BAD_CASE) changes nothing in the listing"; exit 1; }
+	@$(LAYOUT_ENV) SPARE_LISTING=$(SPARE_BAD_DIR)/spare_cells.txt SPARE_REPORT=$(SPARE_BAD_DIR)/spare_cells.rpt \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/spare_report.tcl > $(SPARE_BAD_DIR)/report.log 2>&1; \
+	  status=$$?; grep -h '^FAIL sites' $(SPARE_BAD_DIR)/report.log; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL sites' $(SPARE_BAD_DIR)/report.log; then \
+	    echo "FAIL the spare report did not reject $(SPARE_BAD_CASE)"; exit 1; fi; \
+	  echo "PASS the spare report rejected $(SPARE_BAD_CASE)"
 
 # The kinds that ECO 1's and ECO 2's stages placed, read from revisions B's and C's final netlists,
 # and the spare mix derived from them (flow/spare_mix.tsv, committed)

@@ -5,7 +5,8 @@
 
 source [file join [file dirname [info script]] handoff_session.tcl]
 
-set listing_file $results_dir/spare_cells.txt
+set listing_file [expr {[info exists ::env(SPARE_LISTING)] ? $::env(SPARE_LISTING) : "$results_dir/spare_cells.txt"}]
+set report_file [expr {[info exists ::env(SPARE_REPORT)] ? $::env(SPARE_REPORT) : "$results_dir/reports/spare_cells.rpt"}]
 if {![file exists $listing_file]} {
   stop "no spare listing $listing_file"
 }
@@ -194,7 +195,7 @@ dict for {cluster members} $clusters {
 
 # Power at TT of the spare flops, whose clock pins load the tree every cycle, with the timer's
 # default activity on their other pins: an estimate beside sign-off's workload figure
-set power_file $results_dir/reports/spare_flop_power.txt
+set power_file [file rootname $report_file]_flop_power.txt
 report_power -instances [get_cells $flops] -digits 6 > $power_file
 set internal 0.0
 set total 0.0
@@ -217,12 +218,12 @@ if {$counted != [llength $flops] || $counted == 0} {
   lappend lines "PASS $power_line"
 }
 
-file mkdir $results_dir/reports
-set report [open $results_dir/reports/spare_cells.rpt w]
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
 puts $report [join $lines "\n"]
 puts $report "spare_report: [expr {3 - $failures}] passed, $failures failed"
 close $report
-puts [exec cat $results_dir/reports/spare_cells.rpt]
+puts [exec cat $report_file]
 if {$failures > 0} {
   exit 1
 }

@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--models", required=True, help="file list of the cell models")
     parser.add_argument("--port", default="dec_round_slot[0]")
+    parser.add_argument("--d-net", help="cut the register whose D is this net, in place of the one behind --port")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -22,10 +23,15 @@ def main():
     models = CellModels(args.models)
     drivers = netlist.drivers(models.outputs_of)
 
-    # Register behind the port, through the port buffer and any inverter
+    # Register behind the port, through the port buffer and any inverter, or the one on the named D net
     net = args.port
     register = None
-    for _ in range(8):
+    if args.d_net:
+        for instance, (master, pins) in netlist.instances.items():
+            if "CLK" in pins and "QN" in pins and pins.get("D") == args.d_net:
+                register = instance
+        net = None
+    for _ in range(8 if net else 0):
         instance, _ = drivers.get(net, (None, None))
         if not instance:
             break
@@ -35,11 +41,12 @@ def main():
             break
         net = pins.get("A")
     if register is None:
-        raise SystemExit(f"no register found behind {args.port}")
+        raise SystemExit(f"no register found {'on ' + args.d_net if args.d_net else 'behind ' + args.port}")
     master, pins = netlist.instances[register]
 
-    # dec_round_slot holds unless a round ends, so without its reset the register keeps
-    # whatever it powered up with: D takes the register's own value through an inverter.
+    # dec_round_slot holds unless a round ends, and a saturation flag until a saturation, so
+    # without its reset the register keeps whatever it powered up with: D takes the register's
+    # own value through an inverter.
     text = Path(args.netlist).read_text()
     escaped = register if re.fullmatch(r"[A-Za-z_]\w*", register) else "\\" + register
     header = re.compile(re.escape(master) + r"\s+" + re.escape(escaped) + r"\s*\(").search(text)
@@ -56,7 +63,7 @@ def main():
     first_wire = re.compile(r"^\s*wire\b", re.M).search(text).start()
     text = text[:first_wire] + " wire reset_cut_hold_d;\n" + text[first_wire:]
     Path(args.out).write_text(text)
-    print(f"{register} ({master}) behind {args.port} now holds its own value and has no reset")
+    print(f"{register} ({master}) {'on ' + args.d_net if args.d_net else 'behind ' + args.port} now holds its own value and has no reset")
 
 
 if __name__ == "__main__":
