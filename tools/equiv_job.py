@@ -29,6 +29,26 @@ def without_outputs(text, top, ports):
     return text
 
 
+def renamed(text, table):
+    """The netlist with each listed instance under the name that the table gives it. A spare flop
+    that a metal-only change uses keeps its spare's name in the layout, and the search pairs
+    registers faster by their RTL names; the logic is the same."""
+    count = 0
+    for line in table.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        instance, name = line.split()
+        escaped = name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
+        text, found = re.subn(r"^(\s*\S+\s+)" + re.escape(instance) + r"(\s*\()", lambda m: m.group(1) + escaped + m.group(2),
+                              text, count=1, flags=re.M)
+        if found != 1:
+            raise SystemExit(f"equiv_job: no instance {instance} in the netlist")
+        count += 1
+    if count == 0:
+        raise SystemExit(f"equiv_job: {table} names no instance")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -42,6 +62,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock seconds")
     parser.add_argument("--job", required=True, type=Path, help="job file; its inputs go into the folder in/ beside it")
+    parser.add_argument("--rename", type=Path,
+                        help="lines of INSTANCE NAME: instances of the netlist to take the RTL register's name in the copy")
     args = parser.parse_args()
 
     folder = args.job.resolve().parent
@@ -54,6 +76,8 @@ def main():
     shutil.copy(args.reference, inputs / "ref.v")
     shutil.copy(f"{args.reference}.boxes", inputs / "ref.v.boxes")
     netlist = without_outputs(args.netlist.read_text(), args.top, args.remove_port)
+    if args.rename:
+        netlist = renamed(netlist, args.rename)
     (inputs / "net.v").write_text(netlist)
     if args.stages:
         shutil.copytree(args.stages, inputs / "stages")

@@ -47,7 +47,8 @@ define prove_equivalence
 	@python3 tools/equiv_job.py --top $(DESIGN) --netlist $(NETLIST) \
 	  --reference $(EQUIV_DIR)/reference/$(DESIGN).v --stages $(SYNTH_DIR)/stages \
 	  --liberty $(EQUIV_LIBERTY_FILES) --clock $(EQUIV_CLOCKS) --constant $(EQUIV_CONSTANTS) \
-	  --remove-port $(SCAN_OUTPUTS) --threads $(THREADS) --budget $(EQUIV_BUDGET_S) --job $(EQUIV_DIR)/job.yaml
+	  --remove-port $(SCAN_OUTPUTS) --threads $(THREADS) --budget $(EQUIV_BUDGET_S) --job $(EQUIV_DIR)/job.yaml \
+	  $(if $(EQUIV_RENAME),--rename $(EQUIV_RENAME))
 	@cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out; exit $$status
 	@{ echo "$(NETLIST)"; grep -h 'Verdict' $(EQUIV_DIR)/eqcheck.out; } > $(EQUIV_DIR)/equivalent
