@@ -92,10 +92,13 @@ SCAN_OUTPUTS := scan_out
 EQUIV_BUDGET_S := 1800
 # Layout repair may also pick SLVT cells, so the check reads every threshold voltage
 EQUIV_LIBERTY_FILES := $(call slow_libs,RVT LVT SLVT) $(MACRO_LIBS)
+# Instances of the netlist that take an RTL register's name in the job's copy (a metal-only
+# revision's spare flops), if any
+EQUIV_RENAME ?=
 EQUIV_SETTINGS := $(NETLIST) LANES=$(LANES) $(EQUIV_CLOCKS) $(EQUIV_CONSTANTS) $(SCAN_OUTPUTS) $(SYNTH_VERSION) $(EQUIV_VERSION)
 
 $(EQUIV_DIR)/inputs.sha256: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(RTL_FILES) $(EQUIV_LIBERTY_FILES) tools/equiv_job.py,$(EQUIV_SETTINGS))
+	$(call stamp,$(NETLIST) $(RTL_FILES) $(EQUIV_LIBERTY_FILES) tools/equiv_job.py $(EQUIV_RENAME),$(EQUIV_SETTINGS))
 
 $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 	$(prove_equivalence)

@@ -21,3 +21,6 @@ set spare_tie_fanout 48
 # by the room that the SRAM clock gates and the pin channels take
 set spare_site_gap 1
 set spare_macro_clearance 3.0
+
+# A metal-only change buffers a net that it takes over a slew or capacitance limit with this kind
+set spare_buffer_master BUFx2_ASAP7_75t_R

@@ -393,30 +393,32 @@ while {[llength $waiting] > 0} {
   set waiting $next
 }
 
-# Routing of the changed nets only
-set rerouted 0
-dict for {name net} $eco_nets {
-  if {[$block findNet $name] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
+# Routing of the changed nets only: their wires go, and the router draws them again
+proc route_changed {} {
+  foreach {name net} $::eco_nets {
+    if {[$::block findNet $name] eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $::routed $name]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set ::routed $name 1
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set drc_report $::results_dir/reports/route_drc.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer $::top_signal_layer -verbose 1
+  global_connect
+  check_supplies 0
+  return [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type} [exec cat $drc_report]] : 0}]
 }
-global_route -end_incremental
-estimate_parasitics -global_routing
-check_names "after the metal-only change"
-save_stage 10_global_route
-report_stage metal_eco_global_route [list "nets to route again: $rerouted"]
 
-set drc_report $results_dir/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer $top_signal_layer -verbose 1
-set violations [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type} [exec cat $drc_report]] : 0}]
-global_connect
-check_supplies 0
+set routed {}
+set violations [route_changed]
+check_names "after the metal-only change"
+report_stage metal_eco_route [list "nets routed again: [dict size $routed]" "router DRC violations: $violations"]
 
 # The base layers against the start: every instance with the same master, place and orientation
 set added 0
@@ -440,11 +442,97 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $start_state] - $kept - $moved - $resized}]
 
+# The change's registers and the spare flops that hold them, for the equivalence job, which
+# searches faster for registers under their RTL names
+set names [open $results_dir/spare_names.txt w]
+puts $names "# spare flop, the change's register that it holds"
+foreach name $change_order {
+  if {[string match SDF* [dict get $change_cells $name master]]} {
+    puts $names "[[dict get $mapped $name] getName] $name"
+  }
+}
+close $names
+
 # The scan chains are the start's: the used spare flops stay where the stitch put them
 file copy -force $start_chains $results_dir/scan_chains.txt
 file copy -force [file join [file dirname $start_odb] spare_cells.txt] $results_dir/spare_cells.txt
 
 write_final_views
+
+# Slew and capacitance on the extraction. A changed net over a limit gets the free spare buffer
+# nearest its driver, and the buffer takes the loads that the change gave the net: a long new
+# branch on a register's x1 output (a write data bit to the register block's cluster) can reach
+# the slew limit at SS.
+proc limit_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+      if {[lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+set buffer_lines {}
+set over [limit_nets]
+if {[llength $over] > 0} {
+  global_route -start_incremental
+  set index 0
+  foreach net $over {
+    if {![dict exists $eco_nets [$net getName]]} {
+      fail "net [$net getName], which the change left alone, is over a slew or capacitance limit"
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[lsearch -exact [dict values $mapped] [$iterm getInst]] >= 0} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq {} || [llength $loads] == 0} {
+      fail "net [$net getName] is over a limit with no load of the change to buffer"
+    }
+    dict set change_cells spare_buffer$index [dict create master $spare_buffer_master connections {} hint {}]
+    lassign [take_spare spare_buffer$index [centre $driver]] buffer distance
+    $buffer setDoNotTouch 0
+    set input [eco_pin $buffer A]
+    set tie [$input getNet]
+    if {$tie ne "NULL"} {
+      $tie setDoNotTouch 0
+      $input disconnect
+      touch $tie
+    }
+    set far [eco_net spare_buffer${index}_far]
+    $input connect $net
+    [eco_pin $buffer Y] connect $far
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [eco_pin $inst $pin] connect $far
+    }
+    touch $net
+    dict unset routed [$net getName]
+    dict set mapped spare_buffer$index $buffer
+    lappend buffer_lines [format "%s buffers %d load(s) of %s, %.1f um from its driver %s" [$buffer getName] \
+      [llength $loads] [$net getName] [to_microns $distance] [$driver getName]]
+    incr index
+  }
+  incr violations [route_changed]
+  write_final_views
+  set still [limit_nets]
+  if {[llength $still] > 0} {
+    fail "[llength $still] nets over a slew or capacitance limit after the spare buffers, such as [[lindex $still 0] getName]"
+  }
+}
 
 # Spares used of each kind, and what each cluster has left
 set used_lines {}
@@ -467,8 +555,8 @@ foreach cluster [lsort -dictionary [dict keys $left_by_cluster]] {
 set lines [list "metal-only ECO $eco_name on $start_odb" \
   "instances in the start database (fill, taps and macros included): [dict size $start_state]" \
   "instances added: $added, moved: $moved, resized: $resized, removed: $removed" \
-  "change cells mapped onto spares: [dict size $mapped]" \
-  "nets routed again: $rerouted" \
+  "change cells mapped onto spares: [expr {[dict size $mapped] - [llength $buffer_lines]}], spare buffers for slew: [llength $buffer_lines]" \
+  "nets routed again: [dict size $routed]" \
   "router DRC violations: $violations"]
 report_stage metal_eco $lines
 set report_file $results_dir/reports/metal_eco.rpt
@@ -478,6 +566,10 @@ puts $report [join $used_lines "\n"]
 puts $report "\nspares left by cluster: [join $cluster_lines {, }]"
 puts $report "\nunits of the change"
 puts $report [join [lsort -dictionary $unit_lines] "\n"]
+if {[llength $buffer_lines] > 0} {
+  puts $report "\nspare buffers on nets over a slew or capacitance limit"
+  puts $report [join $buffer_lines "\n"]
+}
 puts $report "\nchange cell, kind, spare, distance from the cell's pull"
 puts $report [join $map_lines "\n"]
 puts $report ""
@@ -489,6 +581,10 @@ report_checks -path_delay max -to [get_pins -hierarchical *u_quantizer.weight*/D
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 if {$violations > 0} {
   fail "$violations DRC violations after the metal-only change's routing, listed in $drc_report"
+}
+if {[worst_slack -max -corner ss] < 0 || [worst_slack -min -corner ff] < 0} {
+  fail [format "timing after the metal-only change: setup %.1f ps at SS, hold %.1f ps at FF" \
+    [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 }
 if {$added + $moved + $resized + $removed > 0} {
   fail "the metal-only change altered instances: $added added, $moved moved, $resized resized, $removed removed"

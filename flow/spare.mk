@@ -128,9 +128,11 @@ metal_eco_report: metal_eco_layout
 
 metal_eco: metal_eco_gds metal_eco_report
 
+# Equivalence of revision E's final netlist with revision C's RTL. The job's copy of the netlist
+# gives each used spare flop its register's RTL name (spare_names.txt, from the metal-only stage).
 metal_eco_equiv: metal_eco_layout
 	@$(MAKE) --no-print-directory equiv $(METAL_ECO_VARS) NO_STAGES=1 NETLIST=$(METAL_ECO_DIR)/final/$(DESIGN).v \
-	  EQUIV_DIR=$(METAL_ECO_DIR)/equiv
+	  EQUIV_DIR=$(METAL_ECO_DIR)/equiv EQUIV_RENAME=$(METAL_ECO_DIR)/spare_names.txt
 
 # Scan shift with the used spare flops in the chains, the reset simulation with the ten flags in
 # spare flops (and with lane 0's flag reset cut, which it must reject), SLVT share, clock tree and
@@ -180,6 +182,14 @@ clear_paths:
 	    { grep -h 'FLOW ERROR' build/signoff/clear_path_$$label.log || tail -5 build/signoff/clear_path_$$label.log; exit 1; }; \
 	  echo "$$label: $$(grep -h '^==' build/signoff/clear_path_$$label.txt)"; \
 	done
+
+# Revision E's floorplan picture with the spare clusters and the spares in use, reduced to 64
+# colours as doc_picture does
+.PHONY: spare_doc_picture
+spare_doc_picture: metal_eco_gds
+	@mkdir -p doc/images
+	convert $(METAL_ECO_DIR)/final/$(DESIGN).png -colors 64 -define png:exclude-chunks=date,time \
+	  PNG8:doc/images/$(METAL_ECO).png
 
 # The report of the spare cells in a level's final layout
 SPARE_REPORT := $(LAYOUT_DIR)/reports/spare_cells.rpt
