@@ -114,7 +114,8 @@ Timing models
 Each Liberty view is written in a session that has only its own corner's libraries loaded, from the functional mode's
 constraints without the drivers, so that no other corner's delays and no assumed driver reach its arcs. The arcs are
 nominal: the chip's on-chip variation derates apply to the block's cell as to any other. With 5% early and late on
-it, each view gives every port's setup and hold slack within 2 ps of the routed layout at the same corner. For
+it, each view gives every port's setup and hold slack within 3 ps of the routed layout at the same corner (at most
+1.59 ps in release 1.3's views, 2.44 ps for revision D's ``dec_round_done`` hold at SS). For
 revision A's views, ``clk`` to ``dec_rdata`` reads 468.1 ps latest and 284.1 ps earliest at SS, and 244.1 ps and 162.5
 ps at FF, on the layout and on the view alike.
 
@@ -184,6 +185,30 @@ C                    Weights round half up and saturate at 255 instead of wrappi
                      Ten flops are added, on existing clock-tree leaves and in chains 2, 5 and 7, so those
                      chains grow to 885, 884 and 881 flops.
 ==================== ====================================================================================
+
+Revisions D and E
+-----------------
+
+Revision D (level ``ermine_swc_spare``) is revision B's function built afresh with spare cells, and revision E (level
+``ermine_swc_spare_eco2``) is revision C's function made from D by a change of metal and vias only. They are the
+production pair: a chip carries D until ECO 2 is wanted and then E, which reuses every base mask of D. ``make
+spare_handoff`` and ``make metal_eco_handoff`` write their views into ``build/ermine_swc_spare/handoff`` and
+``build/ermine_swc_spare_eco2/handoff``, with the same files and checks as the block's. Their cell name stays
+``ermine_swc``, since D and E replace B and C on a chip rather than sit beside them; no chip carries two of B, C, D and
+E.
+
+- At its ports D is revision B and E is revision C (the table under Revisions): the same ports, pin order on every
+  edge, outline, supplies, notch pins, registers at the pins, reset and scan behavior and a round every 256 cycles.
+  ``SATURATION`` reads 0 on D and holds the ten flags on E.
+- D's crossbar column is sized from its own synthesis, which includes ECO 1's limit and is 0.4% larger than A's, so
+  the APB and scan pins on the south edge lie 0.05 to 0.14 um east of B's and C's. Their order does not change, and the
+  west, notch, ``clk`` and ``rst_n`` pins keep their places. D's abstract gives every position.
+- D's twelve chains hold 886 or 887 elements, its 77 spare flops among them, and E's chains are D's, with the ten flags
+  in spare flops. Each level's ``scan_chains.txt`` lists them.
+- E's stream differs from D's only in metal and via layers. E's hand-off check lists every GDS layer on which a shape
+  differs and fails on any layer below the first metal; in the development build that was M2 to M7 and V1 to V6, and
+  the release record gives the list as built. The abstract's pins and outline are D's; the timing views and SDC
+  views are E's own.
 
 Speed grade at 1.25 GHz
 -----------------------

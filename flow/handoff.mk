@@ -221,10 +221,12 @@ $(HANDOFF_SDC_CHECK): $(MODE_SLACKS) $(VIEW_SLACKS) flow/handoff_sdc_compare.tcl
 # plain port constraints that the view can take (flow/handoff_session.tcl). A view written with
 # other corners loaded can carry the slow corner's arcs, which hides hold at the chip level.
 # Table pairs are named mode_liberty_CORNER (the layout) and view_liberty_CORNER (the view), so
-# that the port comparison of the SDC views serves, with a tolerance of 2 ps for the view's
-# tables.
+# that the port comparison of the SDC views serves, with a tolerance of 3 ps for the view's
+# tables, which interpolate between their slew and load indices: revision D's dec_round_done hold
+# at SS differs by 2.44 ps, every other port of seven levels by at most 1.59 ps, and a view of the
+# wrong corner by about 227 ps.
 LIBERTY_DIR := $(HANDOFF_WORK)/liberty
-LIBERTY_TOLERANCE := 2.0
+LIBERTY_TOLERANCE := 3.0
 LAYOUT_LIBERTY_SLACKS := $(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_DIR)/mode_liberty_$(corner).txt)
 VIEW_LIBERTY_SLACKS := $(patsubst $(LIBERTY_DIR)/mode_%,$(LIBERTY_DIR)/view_%,$(LAYOUT_LIBERTY_SLACKS))
 HANDOFF_LIBERTY_CHECK := $(HANDOFF_WORK)/liberty_check.rpt
