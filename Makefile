@@ -108,7 +108,8 @@ equiv: $(EQUIV_DIR)/equivalent
 
 # What CI runs on every landing. Each step runs even when an earlier one fails, and the
 # closing line counts them.
-CI_STEPS := ci_function ci_eco_function ci_grade_function ci_l8_function packer_bench place floorplan_check_bad ci_equiv ci_early
+CI_STEPS := ci_function ci_eco_function ci_grade_function ci_l8_function ci_spare_function packer_bench place \
+  floorplan_check_bad ci_equiv ci_early
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test $(CI_STEPS)
@@ -144,6 +145,14 @@ ci_grade_function: grade_src
 ci_l8_function: l8_src
 	signoff run signoff/$(L8).toml --only lock,design,bench --out build/signoff/ci_l8 -j $(THREADS)
 
+# Lock, design and bench of revisions D (B's sources) and E (C's sources), on their own copies
+ci_spare_function: spare_src metal_eco_src
+	@status=0; \
+	for level in $(SPARE) $(METAL_ECO); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/ci_$$level -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
+
 # The placed netlist, proved equal to the RTL
 ci_equiv: place
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACE_NETLIST)
@@ -152,45 +161,48 @@ ci_equiv: place
 ci_early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def --out build/signoff/ci_early -j $(THREADS)
 
-# Release run of revisions A, B and C, the 1.25 GHz speed grade and the eight-lane derivative.
-# First every stage to GDS, both ECOs, the grade's and the derivative's layouts. Then three lanes
-# side by side: the sign-off command on each configuration in turn with --record; the release
-# bars (--release) on each configuration once its recorded run has ended, since a release run
-# compares its figures with that record and may not record itself; and the equivalence of each
-# final netlist with its RTL and the hand-off views of each with their checks. Last the project's
-# own checks on each (their IR check reads the sign-off report), the worst paths, revision C timed
-# at the grade's period, the grade's and the derivative's cost against C, the excerpt and the
-# table. Every step runs even when an earlier one fails, and the closing lines give each step's
-# outcome and each sign-off verdict. At most two sign-off runs go side by side, because three
-# needed more than the machine's 47 GB of memory; the view lane's sessions take a few GB.
+# Release run of revisions A, B and C, the 1.25 GHz speed grade, the eight-lane derivative and
+# revisions D and E. First every stage to GDS: both ECOs, the grade's, the derivative's and D's
+# layouts and E's metal-only stage. Then four lanes side by side: the sign-off command with
+# --release on each ten-lane level in turn; the same on the derivative beside the first of them;
+# and the equivalence of each final netlist with its RTL and the hand-off views of each with their
+# checks, in two lanes. A release run compares its figures with the committed runs/signoff.csv,
+# which a development build of the same layouts recorded. Last the project's own checks on each
+# level (their IR check reads the sign-off report), the spare reports, the worst paths, revision C
+# timed at the grade's period, the costs, the excerpt and the table. Every step runs even when an
+# earlier one fails, and the closing lines give each step's outcome, each sign-off verdict and
+# the memory peak. A ten-lane sign-off run peaks near 26 GB, so two of them do not fit beside each
+# other with room in the machine's 47 GB; the derivative's run and the view lanes' sessions do.
 REVISIONS := base $(ECO_REVS)
-RELEASE_LEVELS := $(REVISIONS) grade l8
+RELEASE_LEVELS := $(REVISIONS) grade l8 spare metal_eco
 SIGNOFF_RUNS := $(addprefix signoff_,$(REVISIONS))
 RELEASE_RUNS := $(addprefix release_,$(RELEASE_LEVELS))
-SIGNOFF_LOGS := $(foreach rev,$(REVISIONS),build/signoff/$(DESIGN)-$(rev).log) build/signoff/$(GRADE).log $(L8_SIGNOFF).log
-RELEASE_LOGS := $(foreach level,$(RELEASE_LEVELS),build/signoff/release-$(level).log)
-RELEASE_FIRST := gds eco grade l8
-RELEASE_SIGNOFF_LANE := $(SIGNOFF_RUNS) signoff_grade signoff_l8
-RELEASE_BARS_LANE := $(RELEASE_RUNS)
-RELEASE_VIEW_LANE := final_equiv $(addsuffix _equiv,$(ECO_REVS)) grade_equiv l8_equiv \
-  handoff $(addsuffix _handoff,$(ECO_REVS)) grade_handoff l8_handoff
-RELEASE_LAST := checks $(addsuffix _checks,$(ECO_REVS)) grade_checks l8_checks worst_paths_all grade_baseline \
-  grade_cost l8_cost signoff_excerpt release_table
-RELEASE_STEPS := $(RELEASE_FIRST) $(RELEASE_SIGNOFF_LANE) $(RELEASE_BARS_LANE) $(RELEASE_VIEW_LANE) $(RELEASE_LAST)
+level_signoff = $(if $(filter grade,$(1)),$(GRADE_SIGNOFF),$(if $(filter l8,$(1)),$(L8_SIGNOFF),$(if $(filter spare,$(1)),$(SPARE_SIGNOFF),$(if $(filter metal_eco,$(1)),$(METAL_ECO_SIGNOFF),build/signoff/$(DESIGN)-$(1)))))
+RELEASE_LOGS := $(foreach level,$(RELEASE_LEVELS),$(call level_signoff,$(level)).log)
+RELEASE_FIRST := gds eco grade l8 spare metal_eco
+RELEASE_WIDE_LANE := $(addprefix release_,$(REVISIONS) grade spare metal_eco)
+RELEASE_PAIR_LANE := release_l8
+RELEASE_VIEW_LANE := final_equiv $(addsuffix _equiv,$(ECO_REVS)) grade_equiv l8_equiv spare_equiv metal_eco_equiv \
+  handoff $(addsuffix _handoff,$(ECO_REVS))
+RELEASE_VIEW_LANE_2 := grade_handoff l8_handoff spare_handoff metal_eco_handoff
+RELEASE_LAST := checks $(addsuffix _checks,$(ECO_REVS)) grade_checks l8_checks spare_checks metal_eco_checks \
+  spare_report metal_eco_report worst_paths_all grade_baseline grade_cost l8_cost spare_cost signoff_excerpt release_table
+RELEASE_STEPS := $(RELEASE_FIRST) $(RELEASE_WIDE_LANE) $(RELEASE_PAIR_LANE) $(RELEASE_VIEW_LANE) $(RELEASE_VIEW_LANE_2) \
+  $(RELEASE_LAST)
 signoff_config = signoff/$(DESIGN)$(if $(filter base,$(1)),,_$(1)).toml
-level_config = $(if $(filter grade,$(1)),signoff/$(GRADE).toml,$(if $(filter l8,$(1)),signoff/$(L8).toml,$(call signoff_config,$(1))))
+level_config = $(if $(filter grade,$(1)),signoff/$(GRADE).toml,$(if $(filter l8,$(1)),signoff/$(L8).toml,$(if $(filter spare,$(1)),signoff/$(SPARE).toml,$(if $(filter metal_eco,$(1)),signoff/$(METAL_ECO).toml,$(call signoff_config,$(1))))))
 LANES_DIR := build/signoff/lanes
-SIGNOFF_POLL_S := 20
+MEMORY_LOG := build/signoff/memory.log
+MEMORY_POLL_S := 20
 
 .PHONY: signoff final_equiv $(SIGNOFF_RUNS) $(RELEASE_RUNS)
 signoff:
-	@mkdir -p $(LANES_DIR); rm -f build/signoff/steps.txt $(LANES_DIR)/*; \
+	@mkdir -p $(LANES_DIR); rm -f build/signoff/steps.txt $(LANES_DIR)/* $(MEMORY_LOG); \
+	while true; do echo "$$(date +%H:%M:%S) $$(free -m | awk '/^Mem:/ {print $$3}')" >> $(MEMORY_LOG); \
+	  sleep $(MEMORY_POLL_S); done & memory_sampler=$$!; \
 	run_steps() { \
 	  lane=$$1; shift; \
 	  for step in "$$@"; do \
-	    case " $(RELEASE_RUNS) " in *" $$step "*) \
-	      until grep -q " signoff_$${step#release_}$$" $(LANES_DIR)/signoff.txt 2>/dev/null; do sleep $(SIGNOFF_POLL_S); done;; \
-	    esac; \
 	    echo "== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then outcome=PASS; else outcome=FAIL; fi; \
 	    echo "$$outcome $$step" >> $(LANES_DIR)/$$lane.txt; \
@@ -198,28 +210,31 @@ signoff:
 	  done; \
 	}; \
 	run_steps first $(RELEASE_FIRST); \
-	echo "== lanes: sign-off ($(LANES_DIR)/signoff.log), release bars ($(LANES_DIR)/release.log) and views ($(LANES_DIR)/views.log), side by side"; \
-	run_steps signoff $(RELEASE_SIGNOFF_LANE) > $(LANES_DIR)/signoff.log 2>&1 & \
-	run_steps release $(RELEASE_BARS_LANE) > $(LANES_DIR)/release.log 2>&1 & \
-	run_steps views $(RELEASE_VIEW_LANE) > $(LANES_DIR)/views.log 2>&1 & \
-	wait; \
-	cat $(LANES_DIR)/signoff.log $(LANES_DIR)/release.log $(LANES_DIR)/views.log; \
-	for lane in first signoff release views; do cat $(LANES_DIR)/$$lane.txt 2>/dev/null; done > build/signoff/steps.txt; \
+	echo "== lanes: ten-lane sign-off ($(LANES_DIR)/wide.log), the derivative's ($(LANES_DIR)/pair.log) and views ($(LANES_DIR)/views.log, $(LANES_DIR)/views_2.log), side by side"; \
+	run_steps wide $(RELEASE_WIDE_LANE) > $(LANES_DIR)/wide.log 2>&1 & lanes=$$!; \
+	run_steps pair $(RELEASE_PAIR_LANE) > $(LANES_DIR)/pair.log 2>&1 & lanes="$$lanes $$!"; \
+	run_steps views $(RELEASE_VIEW_LANE) > $(LANES_DIR)/views.log 2>&1 & lanes="$$lanes $$!"; \
+	run_steps views_2 $(RELEASE_VIEW_LANE_2) > $(LANES_DIR)/views_2.log 2>&1 & lanes="$$lanes $$!"; \
+	wait $$lanes; \
+	cat $(LANES_DIR)/wide.log $(LANES_DIR)/pair.log $(LANES_DIR)/views.log $(LANES_DIR)/views_2.log; \
+	for lane in first wide pair views views_2; do cat $(LANES_DIR)/$$lane.txt 2>/dev/null; done > build/signoff/steps.txt; \
 	run_steps last $(RELEASE_LAST); \
+	kill $$memory_sampler; \
 	failed=$$(grep -c -v '^PASS ' build/signoff/steps.txt); \
 	missing=$$(( $(words $(RELEASE_STEPS)) - $$(wc -l < build/signoff/steps.txt) )); \
 	echo "== release run"; cat build/signoff/steps.txt; \
-	for log in $(SIGNOFF_LOGS) $(RELEASE_LOGS); do tail -1 $$log 2>/dev/null || echo "no sign-off log $$log"; done; \
+	for log in $(RELEASE_LOGS); do tail -1 $$log 2>/dev/null || echo "no sign-off log $$log"; done; \
+	sort -k2 -n $(MEMORY_LOG) | tail -1 | awk '{print "memory peak: " $$2 " MB used at " $$1 " ($(MEMORY_LOG))"}'; \
 	echo "signoff: $$(( $(words $(RELEASE_STEPS)) - failed - missing )) steps passed, $$((failed + missing)) failed"; \
 	test $$failed -eq 0 && test $$missing -eq 0
 
-# One level's release bars, on the figures that its recorded run wrote
+# One level's full sign-off run with the release bars, its figures held against runs/signoff.csv
 $(RELEASE_RUNS): release_%:
 	@mkdir -p build/signoff
-	@signoff run $(call level_config,$*) --release --out build/signoff/release-$* -j $(THREADS) \
-	  > build/signoff/release-$*.log 2>&1; status=$$?; tail -1 build/signoff/release-$*.log; exit $$status
+	@signoff run $(call level_config,$*) --release --out $(call level_signoff,$*) -j $(THREADS) \
+	  > $(call level_signoff,$*).log 2>&1; status=$$?; tail -1 $(call level_signoff,$*).log; exit $$status
 
-# One revision's sign-off run, recorded into runs/signoff.csv
+# One revision's sign-off run on a development build, recorded into runs/signoff.csv
 $(SIGNOFF_RUNS): signoff_%:
 	@mkdir -p build/signoff
 	@signoff run $(call signoff_config,$*) --record --out build/signoff/$(DESIGN)-$* -j $(THREADS) \
@@ -254,10 +269,11 @@ doc_picture: $(BUILD)/final/$(DESIGN).png $(BUILD)/congestion_corner.png
 	convert $(BUILD)/final/$(DESIGN).png -colors 64 -define png:exclude-chunks=date,time PNG8:doc/images/$(DESIGN).png
 	convert $(BUILD)/congestion_corner.png -colors 64 -define png:exclude-chunks=date,time PNG8:doc/images/congestion_corner.png
 
-# Worst paths of every revision's, the grade's and the derivative's sign-off run, and their short record
+# Worst paths of every level's sign-off run, and their short record
 # (build/signoff/worst_paths.rst, which runs/worst_paths.rst is a copy of)
 REVISION_LABELS := base=A eco1=B eco2=C
-WORST_PATHS_RUNS = $(foreach rev,$(REVISIONS),build/signoff/$(DESIGN)-$(rev)) $(GRADE_SIGNOFF) $(L8_SIGNOFF)
+WORST_PATHS_RUNS = $(foreach rev,$(REVISIONS),build/signoff/$(DESIGN)-$(rev)) $(GRADE_SIGNOFF) $(L8_SIGNOFF) \
+  $(SPARE_SIGNOFF) $(METAL_ECO_SIGNOFF)
 .PHONY: worst_paths_all
 worst_paths_all:
 	@status=0; for run in $(WORST_PATHS_RUNS); do \
@@ -268,20 +284,20 @@ worst_paths_all:
 	done; \
 	[ $$status -eq 0 ] && python3 flow/worst_paths_excerpt.py \
 	  $(foreach pair,$(REVISION_LABELS),--run $(word 2,$(subst =, ,$(pair)))=build/signoff/$(DESIGN)-$(word 1,$(subst =, ,$(pair)))) \
-	  --run $(GRADE)=$(GRADE_SIGNOFF) --run $(L8)=$(L8_SIGNOFF) \
+	  --run $(GRADE)=$(GRADE_SIGNOFF) --run $(L8)=$(L8_SIGNOFF) --run D=$(SPARE_SIGNOFF) --run E=$(METAL_ECO_SIGNOFF) \
 	  --build "the build of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" --out build/signoff/worst_paths.rst
 
-# Short excerpt of the recorded and the release runs' logs: every check's verdict line, the notes that qualify a
+# Short excerpt of the release runs' logs: every check's verdict line, the notes that qualify a
 # result, the figures and the verdict (build/signoff/signoff_excerpt.txt)
 .PHONY: signoff_excerpt
 signoff_excerpt:
 	@{ echo "Generated by make signoff_excerpt: lines of the sign-off logs of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
 	  echo "selected with grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures:)|^ +(note|fail|error)'."; \
-	  for log in $(SIGNOFF_LOGS) $(RELEASE_LOGS); do \
+	  for log in $(RELEASE_LOGS); do \
 	    echo; echo "== $$log ($$(head -1 $$log 2>/dev/null))"; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures:)|^ +(note|fail|error)' $$log 2>/dev/null || echo "no sign-off log $$log"; \
 	  done; } > build/signoff/signoff_excerpt.txt; \
-	for log in $(SIGNOFF_LOGS) $(RELEASE_LOGS); do grep -q '^SIGNOFF' $$log 2>/dev/null || exit 1; done; \
+	for log in $(RELEASE_LOGS); do grep -q '^SIGNOFF' $$log 2>/dev/null || exit 1; done; \
 	echo "signoff_excerpt: build/signoff/signoff_excerpt.txt"
 
 # Targets against the measured figures of A, B, C, the grade and the derivative (build/signoff/release_table.md), from the

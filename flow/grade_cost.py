@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Writes what a level (the 1.25 GHz speed grade, the eight-lane derivative) costs against revision C,
-from one build: standard cells by threshold voltage and SRAM macros (the final DEF's components,
-fillers and taps left out), cell and macro area, leakage and the power of the workload at TT, and IR
-drop (each sign-off run's report.json). A figure that is missing is an error, never a blank.
+"""Writes what a level costs against its reference (the 1.25 GHz speed grade and the eight-lane
+derivative against revision C, revision D against B and E against C), from one build: standard
+cells by threshold voltage and SRAM macros (the final DEF's components, fillers and taps left out),
+cell and macro area, leakage and the power of the workload at TT, and IR drop (each sign-off run's
+report.json). A figure that is missing is an error, never a blank.
 
 Usage: grade_cost.py --run LABEL=RUN_DIR=FINAL_DEF (twice, the reference first) --name BUILD --out FILE
 """

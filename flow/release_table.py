@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Writes the table of targets against the measured figures of revisions A, B and C, of the
-1.25 GHz speed grade (level ermine_swc_1250) and of the eight-lane derivative (level ermine_swc_l8).
+1.25 GHz speed grade (level ermine_swc_1250), of the eight-lane derivative (level ermine_swc_l8), and
+of revisions D (level ermine_swc_spare) and E (level ermine_swc_spare_eco2).
 
-Every figure comes from one release build: the sign-off reports (build/signoff/DESIGN-REV/report.json),
+Every figure comes from one release build: the sign-off reports (build/signoff/LEVEL/report.json),
 the project's own checks of each revision and of the grade, the layout reports of the flow and the ECO stages, the
 worst-path reports and the list of release steps (build/signoff/steps.txt). A figure that is missing
 from its report is an error, never a blank.
@@ -13,8 +14,9 @@ import json
 import re
 import sys
 
-REVISIONS = [("A", "base"), ("B", "eco1"), ("C", "eco2"), ("1.25 GHz", "grade"), ("eight lanes", "l8")]
-LEVEL_SUFFIX = {"grade": "1250", "l8": "l8"}
+REVISIONS = [("A", "base"), ("B", "eco1"), ("C", "eco2"), ("1.25 GHz", "grade"), ("eight lanes", "l8"),
+             ("D", "spare"), ("E", "metal_eco")]
+LEVEL_SUFFIX = {"grade": "1250", "l8": "l8", "spare": "spare", "metal_eco": "spare_eco2"}
 
 
 class Missing(Exception):
@@ -46,10 +48,12 @@ class Revision:
             self.layout = f"{build}/{design}" if rev == "base" else f"{build}/{design}_{rev}"
             self.run = f"{build}/signoff/{design}-{rev}"
         self.checks = f"{build}/checks" if rev == "base" else f"{self.layout}/checks"
-        # The ECO revisions keep the base's floorplan and macros
-        self.floorplan = f"{build}/{design}/reports" if rev.startswith("eco") else f"{self.layout}/reports"
+        # The ECO revisions keep their start's floorplan and macros: A's, and E D's
+        self.floorplan = {"eco1": f"{build}/{design}/reports", "eco2": f"{build}/{design}/reports",
+                          "metal_eco": f"{build}/{design}_spare/reports"}.get(rev, f"{self.layout}/reports")
         self.report = json.loads(text(f"{self.run}/report.json"))
-        self.stage_report = f"{self.layout}/reports/eco.rpt" if rev.startswith("eco") else f"{self.layout}/reports/final.rpt"
+        self.stage_report = {"eco1": f"{self.layout}/reports/eco.rpt", "eco2": f"{self.layout}/reports/eco.rpt",
+                             "metal_eco": f"{self.layout}/reports/metal_eco.rpt"}.get(rev, f"{self.layout}/reports/final.rpt")
 
     def figure(self, name):
         if name not in self.report["figures"]:
@@ -98,9 +102,9 @@ def main():
         def eco_change(revision):
             if revision.rev == "base":
                 return "n/a"
-            if revision.rev in LEVEL_SUFFIX:
+            if revision.rev in LEVEL_SUFFIX and revision.rev != "metal_eco":
                 return "n/a (a new implementation)"
-            start = int(find(r"^cells in the start database[^:]*: (\d+)", revision.stage_report))
+            start = int(find(r"^(?:cells|instances) in the start database[^:]*: (\d+)", revision.stage_report))
             added, moved, removed = (int(revision.figure(name)) for name in ("cells_added", "cells_moved", "cells_removed"))
             return f"{added} / {moved} / {removed} ({100.0 * (added + moved + removed) / start:.2f}% of {start:,})"
 
@@ -119,9 +123,8 @@ def main():
             return step(base if revision.rev == "base" else f"{revision.rev}_{suffix}")
 
         rows = [
-            ("sign-off", "SIGNOFF PASS", each(lambda r: f"`{r.verdict()}`")),
-            ("release bars (--release)", "SIGNOFF PASS",
-             each(lambda r: f"`{r.verdict(f'{args.build}/signoff/release-{r.rev}.log')}`, {step('release_' + r.rev)}")),
+            ("sign-off with the release bars (--release)", "SIGNOFF PASS",
+             each(lambda r: f"`{r.verdict()}`, {step('release_' + r.rev)}")),
             ("edge lanes / macros", "10 / 20; 8 / 16 for the derivative",
              each(lambda r: "{} / {}".format(find(r"^fit: (\d+) lanes", f"{r.floorplan}/macros.rpt"),
                                              find(r"^macros\s+(\d+)$", f"{r.layout}/synth/summary.txt")))),
@@ -134,7 +137,7 @@ def main():
              each(lambda r: f"{r.ps('setup_slack_shift_SS_ns')} / {r.ps('hold_slack_shift_FF_ns')} ps")),
             ("gathered register to boxplus (setup, SS)", ">= 0", each(lambda r: f"{r.stage_slack('gathered register to boxplus')} ps")),
             ("quantizer (setup, SS)", ">= 0", each(lambda r: f"{r.stage_slack('quantizer')} ps")),
-            ("ECO cells added / moved / removed", "at most 1% of the start", each(eco_change)),
+            ("ECO cells added / moved / removed", "at most 1% of the start; none for E", each(eco_change)),
             ("throughput", "a round every 256 cycles", each(lambda r: f"{r.figure('bench_round_cycles'):.0f} cycles")),
             ("round latency, uncontended", "at most 270 cycles", each(lambda r: f"{r.figure('bench_round_latency_cycles'):.0f} cycles")),
             ("cells: synthesis / placed", "about 50,000, at most 100,000; at most 82,000 for the derivative",
@@ -173,8 +176,9 @@ def main():
         return 1
 
     lines = [f"<!-- Generated by flow/release_table.py from {args.name}. -->",
-             "| target | goal | A, base | B, ECO 1 | C, ECO 2 | 1.25 GHz grade (C's function) | eight-lane derivative (C's function) |",
-             "|---|---|---|---|---|---|---|"]
+             "| target | goal | A, base | B, ECO 1 | C, ECO 2 | 1.25 GHz grade (C's function) | eight-lane derivative (C's function) "
+             "| D, spare base (B's function) | E, ECO 2 in metal on D (C's function) |",
+             "|---|---|---|---|---|---|---|---|---|"]
     for name, goal, values in rows:
         lines.append(f"| {name} | {goal} | " + " | ".join(values) + " |")
     with open(args.out, "w") as handle:
