@@ -86,3 +86,38 @@ ermine_swc_l8,setup_slack_ns,0.132342
 ermine_swc_l8,synth_cells,40762
 ermine_swc_l8,timed_endpoints,41922
 ermine_swc_l8,wire_length_um,436000
+ermine_swc_spare,bench_round_cycles,256
+ermine_swc_spare,bench_round_latency_cycles,268
+ermine_swc_spare,bench_workload_end_ns,72472
+ermine_swc_spare,bench_workload_start_ns,69718
+ermine_swc_spare,cell_area_um2,9054.08
+ermine_swc_spare,core_area_um2,45887.8
+ermine_swc_spare,die_area_um2,46837.5
+ermine_swc_spare,excepted_endpoints,490
+ermine_swc_spare,exceptions,14
+ermine_swc_spare,hold_slack_ns,0.007284
+ermine_swc_spare,max_delays_ns,0.888
+ermine_swc_spare,period_ns,0.888
+ermine_swc_spare,power_mw,174.293
+ermine_swc_spare,setup_slack_ns,0.068127
+ermine_swc_spare,synth_cells,47439
+ermine_swc_spare,timed_endpoints,48768
+ermine_swc_spare,wire_length_um,545530
+ermine_swc_spare_eco2,bench_round_cycles,256
+ermine_swc_spare_eco2,bench_round_latency_cycles,268
+ermine_swc_spare_eco2,bench_workload_end_ns,72472
+ermine_swc_spare_eco2,bench_workload_start_ns,69718
+ermine_swc_spare_eco2,cell_area_um2,9054.08
+ermine_swc_spare_eco2,core_area_um2,45887.8
+ermine_swc_spare_eco2,die_area_um2,46837.5
+ermine_swc_spare_eco2,eco_cells_changed,0
+ermine_swc_spare_eco2,excepted_endpoints,490
+ermine_swc_spare_eco2,exceptions,14
+ermine_swc_spare_eco2,hold_slack_ns,0.008318
+ermine_swc_spare_eco2,max_delays_ns,0.888
+ermine_swc_spare_eco2,period_ns,0.888
+ermine_swc_spare_eco2,power_mw,174.386
+ermine_swc_spare_eco2,setup_slack_ns,0.042704
+ermine_swc_spare_eco2,synth_cells,47949
+ermine_swc_spare_eco2,timed_endpoints,48788
+ermine_swc_spare_eco2,wire_length_um,552849
