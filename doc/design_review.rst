@@ -256,3 +256,63 @@ scripts, own checks and locked bench. Its four findings and where each is covere
        and checks_work.
      - ``make l8_checks`` in the release run (floorplan check, 12 chains, reset simulation, SLVT share, clock tree, IR
        drop of its own run), beside A's unchanged results
+
+Spare cells and the metal-only revision
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A release that runs sign-off on D and E only, with A, B, C, the grade and the derivative standing on release
+       1.3's verdicts by checksum, is not signed off: the requirements sign off a design when one ``make signoff``
+       rebuilds every level and the command passes at each.
+     - high
+     - ``make signoff`` rebuilds all seven levels from one commit and runs the command with ``--release`` once on each,
+       against the committed runs/signoff.csv. The five released levels' checksums stay as evidence that they did not
+       change.
+     - the release run's step list: seven ``--release`` verdicts at one commit (the release record of release 1.4)
+   * - S2
+     - Release 1.3 reached 48.1 of 48.3 GiB with two sign-off runs and the views beside each other. Fourteen runs
+       (recorded and release) one at a time take about 8.2 hours, past a session, and two ten-lane runs side by side
+       with D's larger layout may not fit.
+     - high
+     - One ``--release`` run a level, seven in all. D's and E's peaks measured on the development build first; no two
+       ten-lane runs side by side; the derivative's run beside the first of them; the view lanes' sessions beside.
+     - the development build's memory log (runs/spare_eco.rst); the release run's memory log and length
+   * - S3
+     - ECO 2 builds 40 of its 400 cells in the register block, among them 21 NOR2 and 11 OR2, and its clear path to the
+       ten flags closed only after two cells became LVT x2. A lane-only mix without NAND3, AND4, OR3, NOR3 or OA21 and
+       without threshold voltages cannot take the change, and E may not resize.
+     - high
+     - The mix is read from the ECO stages' netlist changes, kind, size and threshold voltage (flow/spare_mix.tsv, by
+       flow/spare_kinds.py), with a strong LVT buffer for the ten-load clear; the register block's cluster holds one and
+       a half times ECO 2's 40 cells there, and stands at its sequencer and read answer.
+     - D's spare report (kinds and counts a cluster); E's stage report and sign-off timing (clear path and quantizer
+       slack, runs/spare_eco.rst)
+   * - S4
+     - Spare flops "of the kind the design's registers use, reset included" cannot be stitched: the registers are plain
+       flops that the scan swap turns into scan flops, neither with a reset pin; the only ASAP7 flop with one has no
+       scan twin, and a raw ``rst_n`` on it breaks the reset crossing. Spares placed before the scan swap are rebuilt
+       by it as new, unplaced instances.
+     - medium
+     - Spare flops are ``SDFHx1`` scan flops, placed by their own stage after the scan swap and before global placement
+       at fixed sites, on ``clk`` and ``scan_en`` from the start and stitched by location. A reset is spare gate logic
+       in front of D from the nearest buffered copy of the reset synchronizer's output.
+     - D's scan shift through 12 chains and its crossing check; E's bench, scan shift and reset simulation with the flags
+       in spare flops, and the reset simulation rejecting lane 0's flag with its reset cut
+   * - S5
+     - A plan that calls E a demonstration compared with C, and sizes spares to reach about 2% of cells, asks for a
+       method comparison and for logic added to reach a size, which the requirements rule out.
+     - medium
+     - D is the production base of B's function and E the revision that ships ECO 2 on D's base masks, each with hand-off
+       views and the block's pin order. The spares are sized from stated needs (the ECOs' kinds and the 20 um reach) and
+       their total is only reported. The comparison with C is a run record, and the sign-off configurations give the
+       reason that spares serve late changes of function.
+     - D's and E's hand-off views and checks (E's layer list); runs/spare_eco.rst

@@ -218,6 +218,9 @@ synchronizer stages of each domain, the core's reset state crossing to the APB s
 - Within three cycles of ``rst_n`` falling, readout is ignored, ``dec_rdata``, ``dec_round_done`` and ``dec_round_slot``
   are 0, and every register returns to its reset value. Maps and banks keep their contents, but ``primed`` is
   cleared, so the decoder's view of finished rounds is lost.
+- A weight word that the packer holds when ``rst_n`` falls may still be written to its bank in those first cycles, into
+  the slot of the round being composed. No write follows once the registers are reset. That slot's words are then a mix
+  of old and new weights, and the decoder must not read it, since no round-done pulse announced it.
 - While the APB side sees the core in reset, every transfer answers PSLVERR with no effect. A transfer already waiting
   on the core when it enters reset ends with PSLVERR, unless the core had already answered it, in which case it ends with
   that answer. After such a PSLVERR a map write may or may not have been committed.

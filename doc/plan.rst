@@ -326,3 +326,59 @@ Margins at sign-off (runs/derivative.rst): 132.3 ps of setup at SS and 10.1 ps o
 0.93% of cells SLVT, 32.7 ps of ``clk`` skew at SS against the tree's 44 ps, and 2.22% of static IR drop. The
 derivative's stages keep more slack than revision C's, because its magnitude limit and rounding are synthesized in
 place, not added by ECO to a routed layout.
+
+Spare cells and the metal-only revision
+---------------------------------------
+
+Revisions A to C place no spare cells, so a change of function after their tape-out needs every mask again. Revision D
+(level ``ermine_swc_spare``) is the production base that a late change needs: revision B's function, ten lanes at
+1.125 GHz, synthesized afresh at 0.888 ns with ECO 1's limit in its stage, and laid out by the block's scripts with spare
+cells. Revision E (level ``ermine_swc_spare_eco2``) ships ECO 2 on D's base masks: the same change as revision C, made
+in metal and vias only. Both keep the block's cell name, outline, pins, pin order, modes and limits, and replace B and
+C on a chip (doc/integration.rst). D builds in build/ermine_swc_spare/ (flow/spare.mk), E in build/ermine_swc_spare_eco2/.
+
+Spare mix. The kinds, drive strengths and threshold voltages are the ones that the two ECO stages placed, read from
+their netlist changes (revision B's final netlist against A's, C's against B's) by flow/spare_kinds.py into
+flow/spare_mix.tsv. ECO 1 placed, per gather port, one NOR2x2 and four OR2x2 in LVT. ECO 2 placed, per lane, 35 gates
+(6 INVx1, 3 AND4x1, OR3x1, OA21x2, NOR3x1, 6 XOR2x1, 6 AND2x2, 8 OR2x2, 3 NOR2x1) and the flag's scan flop, and in the
+register block 40 cells, among them the LVT NAND3x2 that drives the ten-load clear and ten LVT NOR2x2. Each cluster
+holds one and a half times its group's need of each kind, rounded up:
+
+=================== ===================================================================== =======
+cluster             contents                                                              cells
+=================== ===================================================================== =======
+lane (10)           9 INV, 5 AND4, 2 OR3, 2 OA21, 2 NOR3, 9 XOR2, 9 AND2, 12 OR2, 5 NOR2,   59
+                    2 SDFHx1, 2 BUFx2
+gather (10)         3 NOR2x2 LVT, 12 OR2x2 LVT, 1 BUFx2                                   16
+register block (1)  3 INV, 17 NOR2x1, 15 NOR2x2 LVT, 3 NOR3, 3 AND2, 17 OR2, 2 NAND3x1,       66
+                    2 NAND3x2 LVT, 2 BUFx8 LVT, 2 BUFx2
+grid                one of each of the 14 kinds, and a BUFx2                              15
+=================== ===================================================================== =======
+
+A lane cluster therefore takes ECO 2's lane logic with 20 gates and a flop to spare besides its buffers, which covers
+the reset of a spare flop: a spare flop has no reset pin, as the design's registers have none, so a reset is a spare
+NOR2 in front of D fed from the nearest buffered copy of the core reset synchronizer's output, as ECO 2's flag has it. The strong LVT
+buffers serve a fan-out like the clear's ten loads. Unused inputs share the cluster's tie cells (``TIELOx1``, at most 48
+inputs a tie) and outputs stay open.
+
+Where the clusters stand. A trial of the placement stage without spares (in its own folder) shows where the logic
+lands, and the spare stage (flow/spares.tcl), after the scan swap and before global placement, fixes each cluster on the
+free sites nearest the centre of its group: a lane's quantizer stage (its merge result and weight registers, which feed
+and load the quantizer logic that ECO 2 changes), a lane's two gathered registers, and the register block's sequencer
+and read answer registers, where its decode sits. Grid clusters then cover the trial's cells that no cluster reaches
+within 20 um, square by square (28 um). Spare flops are ``SDFHx1``, the cell that the scan swap gives the registers, on
+``clk`` and ``scan_en`` from the start, so the clock tree balances them and the stitch puts them into the 12 chains by
+location. Spare gates, ties and tie nets are held against repair, which would give every tied input a tie of its own.
+
+The final placement orders the ten quantizer stages in their column a little differently from the trial, so a lane's
+logic may sit nearest another lane's cluster. All ten lie in the same column east of the crossbar, and the metal-only
+stage takes a lane's spares from the nearest cluster that holds every kind it needs.
+
+Metal-only change. The stage (flow/metal_eco.tcl) runs ECO 2's own change script (eco/eco2/change.tcl) on D's final
+database, with its cell procedures mapping each cell onto a spare of the same kind: a lane's cells come from one lane
+cluster and the register block's from its cluster, each unit from the nearest cluster that covers it; within it, a
+cell that the change places beside an instance takes the spare nearest that instance, and the rest follow their loads,
+nearest first. A spare's inputs leave the tie for the change's nets, a spare flop's output net takes the change's
+loads, and the wires of every changed net, the ties' included, are routed again. No instance is added, moved, resized or
+removed, fill and ties included, and the stage fails otherwise. Timing must hold with the spares as placed; hold is met
+at FF without any spare buffer.

@@ -259,3 +259,63 @@ cells with taps, without macros. Each run has a short record beside this file.
      - 0
      - 9,088 / 9,098 / 9,140 / 9,116 / 7,573
      - release_1.3.rst, derivative.rst, worst_paths.rst, drc_windows.rst
+   * - revision D, spare ties shared in each cluster, not held
+     - 10
+     - detailed placement (repair gave each tied input a tie of its own, about 2,800 cells)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - spare_eco.rst
+   * - revision E, each cell on its nearest spare, lane clusters at the quantizer and packer
+     - 10
+     - metal-only stage (FAIL, setup)
+     - -246.9
+     - -1,479.1
+     - +40.9 / +12.3
+     - n/a
+     - 0
+     - 9,248
+     - spare_eco.rst
+   * - revision E, lane clusters at the quantizer stage
+     - 10
+     - metal-only stage (FAIL, setup)
+     - -26.9
+     - -72.2
+     - not kept
+     - n/a
+     - 0
+     - 9,285
+     - spare_eco.rst
+   * - revision D, final spares (78 clusters, trial as the placement stage)
+     - 10
+     - sign-off (PASS)
+     - +68.1
+     - 0
+     - +33.1 / +7.3
+     - 12, then 0
+     - 0
+     - 9,312
+     - spare_eco.rst
+   * - revision E, one cluster a unit
+     - 10
+     - sign-off (FAIL, electrical: one net's slew 338.2 ps at SS)
+     - +42.8
+     - 0
+     - FF: +7.0
+     - n/a
+     - 0
+     - 9,312
+     - spare_eco.rst
+   * - revision E, a spare buffer on the long write data branch
+     - 10
+     - sign-off (PASS)
+     - +42.7
+     - 0
+     - +33.3 / +8.3
+     - n/a
+     - 0
+     - 9,312
+     - spare_eco.rst

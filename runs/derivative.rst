@@ -152,8 +152,43 @@ static IR drop                          1.93 %        2.22 %                   +
 
 Eight lanes cost about four fifths of ten: cells, area, macros, power and leakage all fall by 17 to 22%, and the die
 by 17.5% (38,660.6 against 46,837.5 um2). Static IR drop rises to 2.22% of the 3% allowed (VDD; VSS 1.97%), although
-the current falls. The grid keeps the block's pitches on a smaller die, and the cause of the rise was not analyzed
-further.
+the current falls. The grid keeps the block's pitches on a smaller die.
+
+IR drop and skew, read from the reports
+---------------------------------------
+
+Both figures were read from the release 1.3 reports of C and the derivative (the sign-off runs' IR voltage maps, and
+their final layouts timed at SS with their extraction); nothing was changed or run again in the layout.
+
+The worst static drop is at a weight bank's supply pin in both layouts, where the grid delivers the whole 2 mW that
+each bank is given. The standard cells within 10 um of the worst pin see at most 1.2 mV in the derivative and 1.6 mV
+in C, and the worst drop at any standard cell is 4.66 mV against 4.54 mV. So the figure is the resistance of the grid's
+path into a single SRAM pin, not a share of the total current, which falls from 174 to 139 mW. The drops at the bank
+pins (mV, VDD):
+
+=================================  ==========================  ==========================
+banks                              C                           derivative
+=================================  ==========================  ==========================
+east-most pair                     11.1, 11.2 (x = 260.0 um)   15.2, 15.6 (x = 235.8 um)
+worst other pair                   13.3, 13.5 (x = 231.3 um)   9.2, 9.3 (x = 207.1 um)
+the rest                           8.4 to 9.4                  8.4 to 9.1
+=================================  ==========================  ==========================
+
+The derivative's two worst pins belong to the east-most banks (lanes 3 and 7). Their pins lie 2.7 um east of the last
+VDD strap on M9 (x = 233.08 um), because the next strap of the 10.8 um pitch (243.88 um) falls outside the 241.056 um
+die, so their current arrives from one side only. C's east-most banks stand beyond their last strap too, 5.3 um east
+of it, and see 11.2 mV, so the reports show where the drop is but do not separate why the derivative's pair sees
+4.4 mV more. That would take a grid experiment, which was not run: the drop stays within the 3% limit and within two
+SRAM pins, so it is no defect.
+
+The derivative's ``clk`` skew at SS is 32.7 ps among its registers (own check; 33.4 ps by sign-off) against C's 21.5 ps.
+The latest sinks are of the same kind in both: stage-buffer slot registers behind their clock gates at the west edge
+of the L (x = 7 to 12 um), the far end of the tree, 248.0 ps in C and 246.9 ps in the derivative at SS in the
+session that read the layouts. The earliest differ. C's earliest leaf reaches its registers at 222.3 ps, the
+derivative's at 211.5 ps: the lanes' tag registers east of the south maps, around (167 to 175, 23 to 36) um, on leaves
+that the tree builder left shorter than the rest. The builder holds skew under its target of 5% of the period (44 ps)
+and spends the remaining margin on timing, so both trees are within what they were built for, and the early leaves
+cost only hold margin, which the sign-off run met (10.1 ps at FF). No defect, so the layout was not changed.
 
 Floorplan
 ---------

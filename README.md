@@ -33,6 +33,14 @@ SIGNOFF PASS ermine_swc_1250: 30 passed; not applicable: antenna, rebuilt, level
 SIGNOFF PASS ermine_swc_l8: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
 ```
 
+**Revisions D and E, development build (not yet released).** Revision D (level `ermine_swc_spare`) is revision B's
+function built afresh with 1,771 spare cells in 78 clusters (2.98% of placed cells), and revision E (level
+`ermine_swc_spare_eco2`) makes ECO 2 on D's final database in metal and vias only: 400 cells mapped onto spares, 0
+instances added, moved, resized or removed, and only M2 to M7 and V1 to V6 of the stream changed. On a development
+build both reach `SIGNOFF PASS` (D +68.1 ps setup at SS and +7.3 ps hold at FF, E +42.7 ps and +8.3 ps), and their rows
+stand in runs/signoff.csv; runs/spare_eco.rst has the spare design, the runs and the comparison with B and C. Release
+1.4, the release run of all seven levels at one commit, has not been run yet, so D and E are not signed off.
+
 The derivative has 8 edge lanes, 16 macros and a 512-bit read port in its own L of 241.056 x 160.38 um (38,660.6 um2,
 44.5% on the L at the start) and closes with 132.3 ps of setup at SS and 10.1 ps of hold at FF, 0.93% SLVT, with the
 block's scripts (runs/derivative.rst). Its hand-off views name the cell `ermine_swc_l8`. A's, B's, C's and the grade's
@@ -85,12 +93,22 @@ does not apply to either.
 
 ## Open items
 
+- **Release 1.4.** `make signoff` now rebuilds all seven levels and runs the sign-off command once on each with
+  `--release` against the committed runs/signoff.csv, with the memory log (about 3.5 to 4 hours expected). It has not
+  been run; until it passes at one commit, release 1.3 stands for A, B, C, the grade and the derivative, and D and E
+  are not signed off.
+- **Spare clusters and lanes.** The clusters follow a trial of the placement stage without spares. The final
+  placement orders the ten quantizer stages in their column a little differently, so nine lanes of E take a
+  neighbour's cluster, at 1.8 to 31.7 um from the cells that each connects (runs/spare_eco.rst).
+
 - **Packer mutants.** Sign-off's draw of mutants leaves three packer mutants as survivors on every level (the bars
   are met, 96.7% and 90%). No port of the block shows them, because the bank ends up with the same contents. The
   packer's unit bench catches them and a fourth from another draw, and runs in CI (tb/test_plan.rst, Packer unit
   bench); sign-off does not count it, since its mutant check runs the top-level bench.
-- **Memory.** `make signoff` runs two sign-off runs side by side beside the hand-off lane. In the release run of
-  f760b03 they used up to 48.1 of the machine's 48.3 GiB, so nothing else may run beside it.
+- **Memory.** In the release run of f760b03 two sign-off runs beside the hand-off lane used up to 48.1 of the
+  machine's 48.3 GiB. A ten-lane sign-off run's processes reach about 24 GB (D's and E's development runs), so
+  `make signoff` now runs the ten-lane levels one at a time, the derivative's beside the first, and the two view lanes
+  beside them; it logs the memory every 20 s. Nothing else may run beside it.
 - **DRC windows (finding F6).** The sign-off command runs the deck on a draw of 98 of the die's 486 windows of 10 um,
   weighted towards windows with more layout. On A's layout (unchanged since release 1.1), 11 draws covered 258 of the
   486 windows, and on the grade's 9 draws covered 259; on each, all 16 windows that hold a notch pin were drawn. B's
@@ -113,7 +131,8 @@ equivalence tools, their versions and which one runs each step are listed in too
 
 - `make test` is what CI runs (through .ci/run, 920 s on a clean clone of f760b03 with an empty HOME beside its release run): the
   sign-off command's lock, design, bench, coverage and mutant checks on the RTL, its lock, design and bench checks on
-  the patched copies of revisions B and C, on the grade's sources at 0.800 ns and on the derivative's at eight lanes, the packer's unit bench on the RTL and on
+  the patched copies of revisions B and C, on the grade's sources at 0.800 ns, on the derivative's at eight lanes and
+  on the copies of revisions D and E (B's and C's sources under their own configurations), the packer's unit bench on the RTL and on
   four mutants that it must catch (tb/test_plan.rst, Packer unit bench), the flow through detailed placement
   with the floorplan check and its failing cases, equivalence of the placed netlist with the RTL, and the sign-off command's early checks
   on the placed design.
@@ -122,8 +141,11 @@ equivalence tools, their versions and which one runs each step are listed in too
   on it (build/ermine_swc_eco1/, build/ermine_swc_eco2/); `make handoff`, `make eco1_handoff` and `make eco2_handoff`
   write and check each revision's hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC by
   mode) into its handoff/ folder.
-- `make signoff` is the release run described above (about 4.0 hours on 8 threads for release 1.3); each step
-  runs even when an earlier one fails, and the closing lines list every step and verdict.
+- `make signoff` is the release run: every stage of the seven levels to GDS, one sign-off run with `--release` on
+  each against runs/signoff.csv, equivalence and hand-off views of each, the own checks, spare reports, worst paths,
+  costs, the log excerpt and the table (release 1.3's run, of five levels with recorded runs too, took about 4.0
+  hours on 8 threads); each step runs even when an earlier one fails, and the closing lines list every step and
+  verdict and the memory peak.
 - `make grade` builds the 1.25 GHz speed grade in build/ermine_swc_1250/ (revision C's RTL, synthesized and laid out
   at 0.800 ns with the block's stage scripts and the grade's mode SDCs in constraints/ermine_swc_1250/);
   `make grade_handoff`, `make grade_checks`, `make grade_equiv` and `make signoff_grade` are its hand-off views, own
@@ -134,6 +156,15 @@ equivalence tools, their versions and which one runs each step are listed in too
   views under the cell name `ermine_swc_l8`, and `make l8_checks`, `make l8_equiv`, `make signoff_l8`, `make l8_cost`
   and `make l8_doc_picture` are its own checks, equivalence, sign-off run, cost against revision C and pictures
   (runs/derivative.rst).
+- `make spare` builds revision D in build/ermine_swc_spare/ (revision B's RTL synthesized afresh, the block's stage
+  scripts with the spare stage flow/spares.tcl between the scan swap and global placement, settings in
+  flow/ermine_swc_spare.tcl), and `make metal_eco` makes revision E from D's final database in
+  build/ermine_swc_spare_eco2/ (flow/metal_eco.tcl on eco/eco2/change.tcl). `make spare_handoff` and `make
+  metal_eco_handoff` write their views (cell `ermine_swc`; E's also lists the GDS layers that differ from D's), and
+  `make spare_checks`, `make metal_eco_checks`, `make spare_equiv`, `make metal_eco_equiv`, `make signoff_spare`,
+  `make signoff_metal_eco`, `make spare_cost` and `make clear_paths` are their own checks, equivalence, sign-off runs
+  and comparisons with B and C (runs/spare_eco.rst). `make spare_kinds` writes flow/spare_mix.tsv from B's and C's
+  final netlists.
 - `make notch_trial` routes the clock-tree database with the notch pins at the edge, with and without each kind of
   the notch's objects, to show what keeps them from the edge before routing (runs/handoff_abstract.rst).
 - `LANES` (7 to 10, default 10) sets the number of edge lanes of revision A's build (the derivative's make rules set
@@ -158,5 +189,5 @@ B and C change the RTL only through their patches in eco/.
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | doc/ | plan, interface specification, design review, integration notes |
 | runs/ | table and records of the runs |
-| eco/ | patches and change scripts of revisions B and C, and their make rules |
+| eco/ | patches and change scripts of revisions B and C, and their make rules; revision E runs C's change script in metal only |
 | tests/cases/ | inputs that the own checks are shown to fail on, release 1.0's abstract among them |
