@@ -163,16 +163,17 @@ ci_early: place
 
 # Release run of revisions A, B and C, the 1.25 GHz speed grade, the eight-lane derivative and
 # revisions D and E. First every stage to GDS: both ECOs, the grade's, the derivative's and D's
-# layouts and E's metal-only stage. Then four lanes side by side: the sign-off command with
-# --release on each ten-lane level in turn; the same on the derivative beside the first of them;
-# and the equivalence of each final netlist with its RTL and the hand-off views of each with their
-# checks, in two lanes. A release run compares its figures with the committed runs/signoff.csv,
+# layouts and E's metal-only stage. Then three lanes side by side: the sign-off command with
+# --release on each level in turn, and the equivalence of each final netlist with its RTL and the
+# hand-off views of each with their checks, in two lanes (A, B and C; the grade, the derivative, D
+# and E). A release run compares its figures with the committed runs/signoff.csv,
 # which a development build of the same layouts recorded. Last the project's own checks on each
 # level (their IR check reads the sign-off report), the spare reports, the worst paths, revision C
 # timed at the grade's period, the costs, the excerpt and the table. Every step runs even when an
 # earlier one fails, and the closing lines give each step's outcome, each sign-off verdict and
-# the memory peak. A ten-lane sign-off run peaks near 26 GB, so two of them do not fit beside each
-# other with room in the machine's 47 GB; the derivative's run and the view lanes' sessions do.
+# the memory peak. A ten-lane sign-off run's processes reach about 25 GB, so no two sign-off runs
+# go side by side in the machine's 47 GB: beside a ten-lane run the derivative's would leave too
+# little room for the view lanes' sessions.
 REVISIONS := base $(ECO_REVS)
 RELEASE_LEVELS := $(REVISIONS) grade l8 spare metal_eco
 SIGNOFF_RUNS := $(addprefix signoff_,$(REVISIONS))
@@ -180,15 +181,15 @@ RELEASE_RUNS := $(addprefix release_,$(RELEASE_LEVELS))
 level_signoff = $(if $(filter grade,$(1)),$(GRADE_SIGNOFF),$(if $(filter l8,$(1)),$(L8_SIGNOFF),$(if $(filter spare,$(1)),$(SPARE_SIGNOFF),$(if $(filter metal_eco,$(1)),$(METAL_ECO_SIGNOFF),build/signoff/$(DESIGN)-$(1)))))
 RELEASE_LOGS := $(foreach level,$(RELEASE_LEVELS),$(call level_signoff,$(level)).log)
 RELEASE_FIRST := gds eco grade l8 spare metal_eco
-RELEASE_WIDE_LANE := $(addprefix release_,$(REVISIONS) grade spare metal_eco)
-RELEASE_PAIR_LANE := release_l8
-RELEASE_VIEW_LANE := final_equiv $(addsuffix _equiv,$(ECO_REVS)) grade_equiv l8_equiv spare_equiv metal_eco_equiv \
-  handoff $(addsuffix _handoff,$(ECO_REVS))
-RELEASE_VIEW_LANE_2 := grade_handoff l8_handoff spare_handoff metal_eco_handoff
+RELEASE_SIGNOFF_LANE := $(addprefix release_,$(REVISIONS) grade spare metal_eco l8)
+# Each view lane holds whole levels: a level's steps re-stamp its layout's hashes, and two lanes
+# on one level's stamps at once would race (B and C start from A, and E from D)
+RELEASE_VIEW_LANE := final_equiv handoff $(foreach rev,$(ECO_REVS),$(rev)_equiv $(rev)_handoff)
+RELEASE_VIEW_LANE_2 := grade_equiv grade_handoff l8_equiv l8_handoff spare_equiv spare_handoff metal_eco_equiv \
+  metal_eco_handoff
 RELEASE_LAST := checks $(addsuffix _checks,$(ECO_REVS)) grade_checks l8_checks spare_checks metal_eco_checks \
   spare_report metal_eco_report worst_paths_all grade_baseline grade_cost l8_cost spare_cost signoff_excerpt release_table
-RELEASE_STEPS := $(RELEASE_FIRST) $(RELEASE_WIDE_LANE) $(RELEASE_PAIR_LANE) $(RELEASE_VIEW_LANE) $(RELEASE_VIEW_LANE_2) \
-  $(RELEASE_LAST)
+RELEASE_STEPS := $(RELEASE_FIRST) $(RELEASE_SIGNOFF_LANE) $(RELEASE_VIEW_LANE) $(RELEASE_VIEW_LANE_2) $(RELEASE_LAST)
 signoff_config = signoff/$(DESIGN)$(if $(filter base,$(1)),,_$(1)).toml
 level_config = $(if $(filter grade,$(1)),signoff/$(GRADE).toml,$(if $(filter l8,$(1)),signoff/$(L8).toml,$(if $(filter spare,$(1)),signoff/$(SPARE).toml,$(if $(filter metal_eco,$(1)),signoff/$(METAL_ECO).toml,$(call signoff_config,$(1))))))
 LANES_DIR := build/signoff/lanes
@@ -210,14 +211,13 @@ signoff:
 	  done; \
 	}; \
 	run_steps first $(RELEASE_FIRST); \
-	echo "== lanes: ten-lane sign-off ($(LANES_DIR)/wide.log), the derivative's ($(LANES_DIR)/pair.log) and views ($(LANES_DIR)/views.log, $(LANES_DIR)/views_2.log), side by side"; \
-	run_steps wide $(RELEASE_WIDE_LANE) > $(LANES_DIR)/wide.log 2>&1 & lanes=$$!; \
-	run_steps pair $(RELEASE_PAIR_LANE) > $(LANES_DIR)/pair.log 2>&1 & lanes="$$lanes $$!"; \
+	echo "== lanes: sign-off ($(LANES_DIR)/signoff.log) and views ($(LANES_DIR)/views.log, $(LANES_DIR)/views_2.log), side by side"; \
+	run_steps signoff $(RELEASE_SIGNOFF_LANE) > $(LANES_DIR)/signoff.log 2>&1 & lanes=$$!; \
 	run_steps views $(RELEASE_VIEW_LANE) > $(LANES_DIR)/views.log 2>&1 & lanes="$$lanes $$!"; \
 	run_steps views_2 $(RELEASE_VIEW_LANE_2) > $(LANES_DIR)/views_2.log 2>&1 & lanes="$$lanes $$!"; \
 	wait $$lanes; \
-	cat $(LANES_DIR)/wide.log $(LANES_DIR)/pair.log $(LANES_DIR)/views.log $(LANES_DIR)/views_2.log; \
-	for lane in first wide pair views views_2; do cat $(LANES_DIR)/$$lane.txt 2>/dev/null; done > build/signoff/steps.txt; \
+	cat $(LANES_DIR)/signoff.log $(LANES_DIR)/views.log $(LANES_DIR)/views_2.log; \
+	for lane in first signoff views views_2; do cat $(LANES_DIR)/$$lane.txt 2>/dev/null; done > build/signoff/steps.txt; \
 	run_steps last $(RELEASE_LAST); \
 	kill $$memory_sampler; \
 	failed=$$(grep -c -v '^PASS ' build/signoff/steps.txt); \

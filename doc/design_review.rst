@@ -283,8 +283,9 @@ Spare cells and the metal-only revision
        (recorded and release) one at a time take about 8.2 hours, past a session, and two ten-lane runs side by side
        with D's larger layout may not fit.
      - high
-     - One ``--release`` run a level, seven in all. D's and E's peaks measured on the development build first; no two
-       ten-lane runs side by side; the derivative's run beside the first of them; the view lanes' sessions beside.
+     - One ``--release`` run a level, seven in all. D's and E's peaks measured on the development build first (24.7
+       and 24.3 GB); so no two sign-off runs side by side, since beside a ten-lane run even the derivative's would
+       leave too little room; the two view lanes' sessions beside the one run.
      - the development build's memory log (runs/spare_eco.rst); the release run's memory log and length
    * - S3
      - ECO 2 builds 40 of its 400 cells in the register block, among them 21 NOR2 and 11 OR2, and its clear path to the

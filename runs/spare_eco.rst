@@ -151,7 +151,7 @@ sides, 12 chains of 886 or 887 flops traced), scan shift through all 12 chains w
 reset simulation (8 of 8, ``SATURATION`` reading 0), 0.73% SLVT, ``clk`` skew of 29.4 ps at SS among 10,415 registers
 (insertion 199.9 to 229.2 ps, against B's 21.7 ps) and IR drop within 3% on both rails. D's final netlist is
 equivalent to its RTL (``make spare_equiv``). The development runs' processes reached 24.7 GB (D) and 24.3 GB (E), the
-sum of their resident sizes sampled every 10 s, so two ten-lane runs would not fit side by side with room.
+sum of their resident sizes sampled every 10 s, so no two sign-off runs go side by side in the release run.
 
 Worst path of each group, setup at SS (ps; worst-path reports of the four sign-off runs):
 

@@ -106,9 +106,9 @@ does not apply to either.
   packer's unit bench catches them and a fourth from another draw, and runs in CI (tb/test_plan.rst, Packer unit
   bench); sign-off does not count it, since its mutant check runs the top-level bench.
 - **Memory.** In the release run of f760b03 two sign-off runs beside the hand-off lane used up to 48.1 of the
-  machine's 48.3 GiB. A ten-lane sign-off run's processes reach about 24 GB (D's and E's development runs), so
-  `make signoff` now runs the ten-lane levels one at a time, the derivative's beside the first, and the two view lanes
-  beside them; it logs the memory every 20 s. Nothing else may run beside it.
+  machine's 48.3 GiB. A ten-lane sign-off run's processes reach about 25 GB (D's and E's development runs), so
+  `make signoff` now runs the seven sign-off runs one at a time, with the two view lanes beside them, and logs the
+  memory every 20 s. Nothing else may run beside it.
 - **DRC windows (finding F6).** The sign-off command runs the deck on a draw of 98 of the die's 486 windows of 10 um,
   weighted towards windows with more layout. On A's layout (unchanged since release 1.1), 11 draws covered 258 of the
   486 windows, and on the grade's 9 draws covered 259; on each, all 16 windows that hold a notch pin were drawn. B's
