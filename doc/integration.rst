@@ -207,8 +207,8 @@ E.
   in spare flops. Each level's ``scan_chains.txt`` lists them.
 - E's stream differs from D's only in metal and via layers. E's hand-off check lists every GDS layer on which a shape
   differs and fails on any layer below the first metal; in the development build that was M2 to M7 and V1 to V6, and
-  the release record gives the list as built. The abstract's pins and outline are D's; the timing views and SDC
-  views are E's own.
+  the release record gives the list as built. E's abstract is D's (the same file in the development build); the
+  timing views and SDC views are E's own.
 
 Speed grade at 1.25 GHz
 -----------------------

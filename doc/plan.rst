@@ -380,5 +380,7 @@ cluster and the register block's from its cluster, each unit from the nearest cl
 cell that the change places beside an instance takes the spare nearest that instance, and the rest follow their loads,
 nearest first. A spare's inputs leave the tie for the change's nets, a spare flop's output net takes the change's
 loads, and the wires of every changed net, the ties' included, are routed again. No instance is added, moved, resized or
-removed, fill and ties included, and the stage fails otherwise. Timing must hold with the spares as placed; hold is met
-at FF without any spare buffer.
+removed, fill and ties included, and the stage fails otherwise. Timing must hold with the spares as placed, and the
+stage fails on negative setup at SS or hold at FF. A changed net over a slew or capacitance limit gets the free spare
+buffer nearest its driver for the change's loads: in E one write data bit, whose new branch to the register block's
+cluster runs about 90 um from an x1 flop output. Hold at FF needs no spare buffer.

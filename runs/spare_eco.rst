@@ -117,8 +117,14 @@ grid12 gave its buffer. The final placement orders the ten quantizer stages in t
 the trial, so a lane takes the nearest cluster that covers it: lane 1 its own, the others a neighbour's, 1.8 to 31.7 um
 from the cells each connects.
 
+E's own checks (``make metal_eco_checks``) pass: scan shift through the 12 chains, which hold the ten used spare flops
+where the stitch put them, the reset simulation with the ten flags in spare flops (``SATURATION`` reads 0 after
+reset; with lane 0's flag reset cut the check fails, data ``0000000X``), 0.73% SLVT, ``clk`` skew 29.3 ps at SS and IR
+drop within 3%. E's final netlist is equivalent to revision C's RTL (``make metal_eco_equiv``, 10 s): the job's copy
+names each used spare flop after its register, without which the search found no relation between the registers.
+
 The layers of E's stream that differ from D's (``make metal_eco_handoff``): M2 to M7 and V1 to V6, 12 of the stream's
-44 layers, none below the first metal. The check rejects E's stream with one NAND2 instance moved by one site: 12
+44 layers, none below the first metal. E's abstract is D's, byte for byte. The check rejects E's stream with one NAND2 instance moved by one site: 12
 layers below M1 then differ, from the wells to V0 and the cell boundaries.
 
 Before and after
