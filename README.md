@@ -35,7 +35,7 @@ SIGNOFF PASS ermine_swc_l8: 30 passed; not applicable: antenna, rebuilt, levels,
 
 **Revisions D and E, development build (not yet released).** Revision D (level `ermine_swc_spare`) is revision B's
 function built afresh with 1,771 spare cells in 78 clusters (2.98% of placed cells), and revision E (level
-`ermine_swc_spare_eco2`) makes ECO 2 on D's final database in metal and vias only: 400 cells mapped onto spares, 0
+`ermine_swc_spare_eco2`) makes ECO 2 on D's final database in metal and vias only: 400 cells and one buffer on spares, 0
 instances added, moved, resized or removed, and only M2 to M7 and V1 to V6 of the stream changed. On a development
 build both reach `SIGNOFF PASS` (D +68.1 ps setup at SS and +7.3 ps hold at FF, E +42.7 ps and +8.3 ps), and their rows
 stand in runs/signoff.csv; runs/spare_eco.rst has the spare design, the runs and the comparison with B and C. Release
@@ -129,7 +129,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The project's synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are listed in tools/README.rst.
 
-- `make test` is what CI runs (through .ci/run, 850 s on a clean clone of 9481e9c with an empty HOME): the
+- `make test` is what CI runs (through .ci/run, 803 s on a clean clone of eebb4d4 with an empty HOME): the
   sign-off command's lock, design, bench, coverage and mutant checks on the RTL, its lock, design and bench checks on
   the patched copies of revisions B and C, on the grade's sources at 0.800 ns, on the derivative's at eight lanes and
   on the copies of revisions D and E (B's and C's sources under their own configurations), the packer's unit bench on the RTL and on
