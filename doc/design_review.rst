@@ -277,7 +277,8 @@ Spare cells and the metal-only revision
      - ``make signoff`` rebuilds all seven levels from one commit and runs the command with ``--release`` once on each,
        against the committed runs/signoff.csv. The five released levels' checksums stay as evidence that they did not
        change.
-     - the release run's step list: seven ``--release`` verdicts at one commit (the release record of release 1.4)
+     - the release run of 2797ec3: 43 of 43 steps, seven ``SIGNOFF PASS`` verdicts with ``--release`` (runs/release_1.4.rst,
+       Build and Sign-off)
    * - S2
      - Release 1.3 reached 48.1 of 48.3 GiB with two sign-off runs and the views beside each other. Fourteen runs
        (recorded and release) one at a time take about 8.2 hours, past a session, and two ten-lane runs side by side
@@ -286,7 +287,8 @@ Spare cells and the metal-only revision
      - One ``--release`` run a level, seven in all. D's and E's peaks measured on the development build first (24.7
        and 24.3 GB); so no two sign-off runs side by side, since beside a ten-lane run even the derivative's would
        leave too little room; the two view lanes' sessions beside the one run.
-     - the development build's memory log (runs/spare_eco.rst); the release run's memory log and length
+     - the development build's memory log (runs/spare_eco.rst); the release run of 2797ec3: peak 27,180 MB used, 3.5
+       hours (runs/release_1.4.rst, Memory)
    * - S3
      - ECO 2 builds 40 of its 400 cells in the register block, among them 21 NOR2 and 11 OR2, and its clear path to the
        ten flags closed only after two cells became LVT x2. A lane-only mix without NAND3, AND4, OR3, NOR3 or OA21 and

@@ -206,9 +206,8 @@ E.
 - D's twelve chains hold 886 or 887 elements, its 77 spare flops among them, and E's chains are D's, with the ten flags
   in spare flops. Each level's ``scan_chains.txt`` lists them.
 - E's stream differs from D's only in metal and via layers. E's hand-off check lists every GDS layer on which a shape
-  differs and fails on any layer below the first metal; in the development build that was M2 to M7 and V1 to V6, and
-  the release record gives the list as built. E's abstract is D's (the same file in the development build); the
-  timing views and SDC views are E's own.
+  differs and fails on any layer below the first metal; in release 1.4 that is M2 to M7 and V1 to V6, as in the
+  development build. E's abstract is D's, byte for byte (release 1.4); the timing views and SDC views are E's own.
 
 Speed grade at 1.25 GHz
 -----------------------

@@ -319,3 +319,13 @@ cells with taps, without macros. Each run has a short record beside this file.
      - 0
      - 9,312
      - spare_eco.rst
+   * - release 1.4, revisions A / B / C, the 1.25 GHz grade, the eight-lane derivative and revisions D / E
+     - 10 / 8
+     - ``--release`` (PASS, all seven); 43 of 43 release steps at 2797ec3
+     - +111.3 / +52.7 / +52.7 / +67.7 / +132.3 / +68.1 / +42.7
+     - 0
+     - FF: +10.7 / +11.6 / +10.9 / +10.3 / +10.1 / +7.3 / +8.3
+     - 0
+     - 0
+     - 9,088 / 9,098 / 9,140 / 9,116 / 7,573 / 9,312 / 9,312
+     - release_1.4.rst, spare_eco.rst, worst_paths.rst, drc_windows.rst

@@ -7,6 +7,8 @@ revision E (level ``ermine_swc_spare_eco2``) is ECO 2 made on D's final database
 layout inputs of commit 9f09450 and the changes that followed it in this record, at ``THREADS=8``: sign-off runs of D
 and E (``make signoff_spare``, ``make signoff_metal_eco``), the flow's reports, the spare reports and the worst-path
 reports of those runs. Revision B's and C's figures are release 1.3's. Figures that touch an SRAM are estimates.
+Release 1.4 rebuilt D's and E's layouts and hand-off views byte for byte and passed both with ``--release`` at
+commit 2797ec3 with these figures (runs/release_1.4.rst).
 
 The spare design
 ----------------

@@ -13,108 +13,100 @@ The floorplan pictures of the ten-lane block (left, 265.2 x 176.6 um) and of the
 density grey and pins by interface, without routing. They are drawn by flow/picture.tcl and flow/picture.py in `make
 gds` and `make l8_gds` from the routed layouts and reduced by `make doc_picture` and `make l8_doc_picture`.
 
-**Release 1.3: revisions A (base), B (ECO 1) and C (ECO 2) at 1.125 GHz, the 1.25 GHz speed grade of revision C
-(level `ermine_swc_1250`) and the eight-lane derivative of revision C (level `ermine_swc_l8`) signed off at commit
-f760b03.** A clean checkout of that commit with an empty build/ ran `make signoff THREADS=8` in about 4.0 hours: every
-stage to GDS, the sign-off command on all five with `--record`, the release bars (`--release`) on each, equivalence
-and hand-off views of each, the project's own checks, the worst paths, the costs, the log excerpt and the table below.
-All 35 steps passed, with the lock compared in each recorded run.
+**Release 1.4: revisions A (base), B (ECO 1) and C (ECO 2) at 1.125 GHz, the 1.25 GHz speed grade of revision C
+(level `ermine_swc_1250`), the eight-lane derivative of revision C (level `ermine_swc_l8`), revision D (level
+`ermine_swc_spare`, B's function built afresh with spare cells) and revision E (level `ermine_swc_spare_eco2`, ECO 2
+on D's base in metal and vias only) signed off at commit 2797ec3.** A clean checkout of that commit with an empty
+build/ ran `make signoff THREADS=8` in about 3.5 hours: every stage of the seven levels to GDS, the sign-off command
+with `--release` on each (one at a time, compared with the committed runs/signoff.csv), equivalence and hand-off
+views of each, the project's own checks, the spare reports, the worst paths, the costs, the log excerpt and the table
+below. All 43 steps passed, with the lock compared in each run.
 
 ```
-SIGNOFF PASS ermine_swc-base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF PASS ermine_swc-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF PASS ermine_swc-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF PASS ermine_swc_1250: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF PASS ermine_swc_l8: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF PASS ermine_swc-base: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
-SIGNOFF PASS ermine_swc-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
-SIGNOFF PASS ermine_swc-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
-SIGNOFF PASS ermine_swc_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
-SIGNOFF PASS ermine_swc_l8: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+SIGNOFF PASS ermine_swc-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS ermine_swc-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS ermine_swc-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS ermine_swc_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS ermine_swc_l8: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS ermine_swc_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS ermine_swc_spare_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-**Revisions D and E, development build (not yet released).** Revision D (level `ermine_swc_spare`) is revision B's
-function built afresh with 1,771 spare cells in 78 clusters (2.98% of placed cells), and revision E (level
-`ermine_swc_spare_eco2`) makes ECO 2 on D's final database in metal and vias only: 400 cells and one buffer on spares, 0
-instances added, moved, resized or removed, and only M2 to M7 and V1 to V6 of the stream changed. On a development
-build both reach `SIGNOFF PASS` (D +68.1 ps setup at SS and +7.3 ps hold at FF, E +42.7 ps and +8.3 ps), and their rows
-stand in runs/signoff.csv; runs/spare_eco.rst has the spare design, the runs and the comparison with B and C. Release
-1.4, the release run of all seven levels at one commit, has not been run yet, so D and E are not signed off.
-
-The derivative has 8 edge lanes, 16 macros and a 512-bit read port in its own L of 241.056 x 160.38 um (38,660.6 um2,
-44.5% on the L at the start) and closes with 132.3 ps of setup at SS and 10.1 ps of hold at FF, 0.93% SLVT, with the
-block's scripts (runs/derivative.rst). Its hand-off views name the cell `ermine_swc_l8`. A's, B's, C's and the grade's
-layouts and all 36 of their hand-off files keep release 1.2's checksums. runs/release_1.3.rst gives the steps, the
-verdicts, the own checks, the DRC windows and each hand-off folder with checksums; runs/signoff_release.txt holds
-excerpts of the sign-off logs.
+Revision D holds 1,771 spare cells in 78 clusters (2.98% of placed cells) and closes with 68.1 ps of setup at SS and
+7.3 ps of hold at FF. Revision E makes ECO 2 on D's final database with 400 cells and one buffer taken from the spares:
+0 instances added, moved, resized or removed, and only M2 to M7 and V1 to V6 of the stream differ from D's; it closes
+with 42.7 ps of setup and 8.3 ps of hold, its quantizer stage with 98.3 ps (revision C: 125.3). D's and E's hand-off
+views name the cell `ermine_swc`, since they replace B and C on a chip (runs/spare_eco.rst, doc/integration.rst).
+The derivative has 8 edge lanes, 16 macros and a 512-bit read port in its own L of 241.056 x 160.38 um (38,660.6 um2)
+and closes with 132.3 ps of setup at SS and 10.1 ps of hold at FF (runs/derivative.rst). A's, B's, C's, the grade's
+and the derivative's layouts and all 45 of their hand-off files keep release 1.3's checksums. runs/release_1.4.rst
+gives the steps, the verdicts, the own checks, the DRC windows and each hand-off folder with checksums;
+runs/signoff_release.txt holds excerpts of the sign-off logs.
 
 ## Targets and results
 
-Every figure below is from the release build of f760b03 (the table is written by flow/release_table.py from that
+Every figure below is from the release build of 2797ec3 (the table is written by flow/release_table.py from that
 build's reports). Figures that touch an SRAM are estimates: the macros have only a typical timing view and placeholder
 power. Revision B limits each gathered magnitude to 48 and revision C rounds, saturates and adds the `SATURATION`
 register (doc/interface.rst, Revisions B and C); the ECO rows are theirs. The grade has revision C's function, built
 afresh for `clk` at 0.800 ns, and the derivative has it at eight lanes, built afresh in its own L, so the ECO row
 does not apply to either.
 
-<!-- Generated by flow/release_table.py from the release run (make signoff) of commit f760b03. -->
-| target | goal | A, base | B, ECO 1 | C, ECO 2 | 1.25 GHz grade (C's function) | eight-lane derivative (C's function) |
-|---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | `SIGNOFF PASS ermine_swc-base` | `SIGNOFF PASS ermine_swc-eco1` | `SIGNOFF PASS ermine_swc-eco2` | `SIGNOFF PASS ermine_swc_1250` | `SIGNOFF PASS ermine_swc_l8` |
-| release bars (--release) | SIGNOFF PASS | `SIGNOFF PASS ermine_swc-base`, PASS | `SIGNOFF PASS ermine_swc-eco1`, PASS | `SIGNOFF PASS ermine_swc-eco2`, PASS | `SIGNOFF PASS ermine_swc_1250`, PASS | `SIGNOFF PASS ermine_swc_l8`, PASS |
-| edge lanes / macros | 10 / 20; 8 / 16 for the derivative | 10 / 20 | 10 / 20 | 10 / 20 | 10 / 20 | 8 / 16 |
-| core clock clk, func | 0.888 ns; 0.800 ns for the grade | 0.888 ns | 0.888 ns | 0.888 ns | 0.800 ns | 0.888 ns |
-| setup at SS, func (5% OCV) | >= 0 | +111.3 ps | +52.7 ps | +52.7 ps | +67.7 ps | +132.3 ps |
-| setup at TT / FF, func | >= 0 | +244.8 / +277.7 ps | +244.3 / +278.6 ps | +244.8 / +277.9 ps | +153.0 / +189.0 ps | +226.7 / +267.3 ps |
-| hold at SS / TT / FF, func | >= 0 | +37.6 / +20.2 / +10.7 ps | +35.7 / +19.7 / +11.6 ps | +36.2 / +20.6 / +10.9 ps | +27.8 / +17.9 / +10.3 ps | +34.4 / +19.5 / +10.1 ps |
-| shift mode: setup at SS, hold at FF | >= 0 | +518.0 / +10.7 ps | +518.0 / +11.6 ps | +518.0 / +10.9 ps | +498.3 / +10.3 ps | +608.2 / +10.1 ps |
-| gathered register to boxplus (setup, SS) | >= 0 | 208.0 ps | 52.7 ps | 52.7 ps | 100.0 ps | 193.8 ps |
-| quantizer (setup, SS) | >= 0 | 422.4 ps | 422.4 ps | 125.3 ps | 158.9 ps | 241.2 ps |
-| ECO cells added / moved / removed | at most 1% of the start | n/a | 100 / 0 / 0 (0.15% of 66,422) | 400 / 0 / 0 (0.60% of 66,522) | n/a (a new implementation) | n/a (a new implementation) |
-| throughput | a round every 256 cycles | 256 cycles | 256 cycles | 256 cycles | 256 cycles | 256 cycles |
-| round latency, uncontended | at most 270 cycles | 268 cycles | 268 cycles | 268 cycles | 268 cycles | 268 cycles |
-| cells: synthesis / placed | about 50,000, at most 100,000; at most 82,000 for the derivative | 47,357 / 57,460 | 47,439 / 57,560 | 47,949 / 57,960 | 47,808 / 57,521 | 40,762 / 48,236 |
-| die (bounding box of the L) | at most 46,840 um2; 38,665 for the derivative | 46,837.5 um2 | 46,837.5 um2 | 46,837.5 um2 | 46,837.5 um2 | 38,660.6 um2 |
-| outline: bounding box, notch corner | fixed before synthesis | 265.248 x 176.580 um, (176.688, 105.840) | 265.248 x 176.580 um, (176.688, 105.840) | 265.248 x 176.580 um, (176.688, 105.840) | 265.248 x 176.580 um, (176.688, 105.840) | 241.056 x 160.380 um, (160.704, 96.120) |
-| utilization on the L at the start (synthesis and scan) | 45% | 44.7 % | 44.7 % | 44.7 % | 44.8 % | 44.5 % |
-| utilization on the L (flow, final) |  | 47.7 % | 47.8 % | 47.9 % | 47.8 % | 47.3 % |
-| SLVT share | at most 28% of cells | 0.61 % | 0.61 % | 0.61 % | 0.33 % | 0.93 % |
-| clock skew of clk at SS |  | 21.7 ps, insertion 205.7 to 227.4 ps (own); 23.6 ps (sign-off) | 21.7 ps, insertion 205.7 to 227.5 ps (own); 23.7 ps (sign-off) | 21.5 ps, insertion 206.2 to 227.7 ps (own); 23.3 ps (sign-off) | 20.4 ps, insertion 211.2 to 231.6 ps (own); 21.0 ps (sign-off) | 32.7 ps, insertion 195.4 to 228.1 ps (own); 33.4 ps (sign-off) |
-| static IR drop | at most 3% | 1.93% (estimate) | 1.93% (estimate) | 1.93% (estimate) | 2.10% (estimate) | 2.22% (estimate) |
-| power in the workload, TT |  | 174.295 mW (estimate) | 174.294 mW (estimate) | 174.386 mW (estimate) | 187.372 mW (estimate) | 139.019 mW (estimate) |
-| DRC violations / router violations | 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
-| scan shift through every chain | 12 chains | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS |
-| no control output unknown after reset |  | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS | 7 passed, 0 failed, PASS |
-| final netlist equal to its RTL (own job) | equivalent | PASS | PASS | PASS | PASS | PASS |
-| hand-off views and their checks | built and checked | PASS | PASS | PASS | PASS | PASS |
-| notch pins reaching the edge of the L (abstract); trial wires on their metal | every pin | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 | 523 of 523; 34 of 34 |
-| coverage: lines / branches | 90% | 100.0% / 99.3% | 100.0% / 99.3% | 100.0% / 99.4% | 100.0% / 98.7% | 100.0% / 99.4% |
-| mutants: all / control | 85% / 70% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% |
+<!-- Generated by flow/release_table.py from the release run (make signoff) of commit 2797ec3. -->
+| target | goal | A, base | B, ECO 1 | C, ECO 2 | 1.25 GHz grade (C's function) | eight-lane derivative (C's function) | D, spare base (B's function) | E, ECO 2 in metal on D (C's function) |
+|---|---|---|---|---|---|---|---|---|
+| sign-off with the release bars (--release) | SIGNOFF PASS | `SIGNOFF PASS ermine_swc-base`, PASS | `SIGNOFF PASS ermine_swc-eco1`, PASS | `SIGNOFF PASS ermine_swc-eco2`, PASS | `SIGNOFF PASS ermine_swc_1250`, PASS | `SIGNOFF PASS ermine_swc_l8`, PASS | `SIGNOFF PASS ermine_swc_spare`, PASS | `SIGNOFF PASS ermine_swc_spare_eco2`, PASS |
+| edge lanes / macros | 10 / 20; 8 / 16 for the derivative | 10 / 20 | 10 / 20 | 10 / 20 | 10 / 20 | 8 / 16 | 10 / 20 | 10 / 20 |
+| core clock clk, func | 0.888 ns; 0.800 ns for the grade | 0.888 ns | 0.888 ns | 0.888 ns | 0.800 ns | 0.888 ns | 0.888 ns | 0.888 ns |
+| setup at SS, func (5% OCV) | >= 0 | +111.3 ps | +52.7 ps | +52.7 ps | +67.7 ps | +132.3 ps | +68.1 ps | +42.7 ps |
+| setup at TT / FF, func | >= 0 | +244.8 / +277.7 ps | +244.3 / +278.6 ps | +244.8 / +277.9 ps | +153.0 / +189.0 ps | +226.7 / +267.3 ps | +232.0 / +270.2 ps | +231.6 / +271.1 ps |
+| hold at SS / TT / FF, func | >= 0 | +37.6 / +20.2 / +10.7 ps | +35.7 / +19.7 / +11.6 ps | +36.2 / +20.6 / +10.9 ps | +27.8 / +17.9 / +10.3 ps | +34.4 / +19.5 / +10.1 ps | +33.1 / +18.6 / +7.3 ps | +33.3 / +18.2 / +8.3 ps |
+| shift mode: setup at SS, hold at FF | >= 0 | +518.0 / +10.7 ps | +518.0 / +11.6 ps | +518.0 / +10.9 ps | +498.3 / +10.3 ps | +608.2 / +10.1 ps | +456.3 / +7.3 ps | +456.3 / +8.3 ps |
+| gathered register to boxplus (setup, SS) | >= 0 | 208.0 ps | 52.7 ps | 52.7 ps | 100.0 ps | 193.8 ps | 165.6 ps | 165.5 ps |
+| quantizer (setup, SS) | >= 0 | 422.4 ps | 422.4 ps | 125.3 ps | 158.9 ps | 241.2 ps | 438.7 ps | 98.3 ps |
+| ECO cells added / moved / removed | at most 1% of the start; none for E | n/a | 100 / 0 / 0 (0.15% of 66,422) | 400 / 0 / 0 (0.60% of 66,522) | n/a (a new implementation) | n/a (a new implementation) | n/a (a new implementation) | 0 / 0 / 0 (0.00% of 648,699) |
+| throughput | a round every 256 cycles | 256 cycles | 256 cycles | 256 cycles | 256 cycles | 256 cycles | 256 cycles | 256 cycles |
+| round latency, uncontended | at most 270 cycles | 268 cycles | 268 cycles | 268 cycles | 268 cycles | 268 cycles | 268 cycles | 268 cycles |
+| cells: synthesis / placed | about 50,000, at most 100,000; at most 82,000 for the derivative | 47,357 / 57,460 | 47,439 / 57,560 | 47,949 / 57,960 | 47,808 / 57,521 | 40,762 / 48,236 | 47,439 / 59,437 | 47,949 / 59,437 |
+| die (bounding box of the L) | at most 46,840 um2; 38,665 for the derivative | 46,837.5 um2 | 46,837.5 um2 | 46,837.5 um2 | 46,837.5 um2 | 38,660.6 um2 | 46,837.5 um2 | 46,837.5 um2 |
+| outline: bounding box, notch corner | fixed before synthesis | 265.248 x 176.580 um, (176.688, 105.840) | 265.248 x 176.580 um, (176.688, 105.840) | 265.248 x 176.580 um, (176.688, 105.840) | 265.248 x 176.580 um, (176.688, 105.840) | 241.056 x 160.380 um, (160.704, 96.120) | 265.248 x 176.580 um, (176.688, 105.840) | 265.248 x 176.580 um, (176.688, 105.840) |
+| utilization on the L at the start (synthesis and scan) | 45% | 44.7 % | 44.7 % | 44.7 % | 44.8 % | 44.5 % | 44.8 % | 44.8 % |
+| utilization on the L (flow, final) |  | 47.7 % | 47.8 % | 47.9 % | 47.8 % | 47.3 % | 48.3 % | 48.3 % |
+| SLVT share | at most 28% of cells | 0.61 % | 0.61 % | 0.61 % | 0.33 % | 0.93 % | 0.73 % | 0.73 % |
+| clock skew of clk at SS |  | 21.7 ps, insertion 205.7 to 227.4 ps (own); 23.6 ps (sign-off) | 21.7 ps, insertion 205.7 to 227.5 ps (own); 23.7 ps (sign-off) | 21.5 ps, insertion 206.2 to 227.7 ps (own); 23.3 ps (sign-off) | 20.4 ps, insertion 211.2 to 231.6 ps (own); 21.0 ps (sign-off) | 32.7 ps, insertion 195.4 to 228.1 ps (own); 33.4 ps (sign-off) | 29.4 ps, insertion 199.9 to 229.2 ps (own); 30.1 ps (sign-off) | 29.3 ps, insertion 200.1 to 229.4 ps (own); 30.1 ps (sign-off) |
+| static IR drop | at most 3% | 1.93% (estimate) | 1.93% (estimate) | 1.93% (estimate) | 2.10% (estimate) | 2.22% (estimate) | 1.93% (estimate) | 1.93% (estimate) |
+| power in the workload, TT |  | 174.295 mW (estimate) | 174.294 mW (estimate) | 174.386 mW (estimate) | 187.372 mW (estimate) | 139.019 mW (estimate) | 174.293 mW (estimate) | 174.386 mW (estimate) |
+| DRC violations / router violations | 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| scan shift through every chain | 12 chains | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS | 12 passed, 0 failed, PASS |
+| no control output unknown after reset |  | 8 passed, 0 failed, PASS | 8 passed, 0 failed, PASS | 8 passed, 0 failed, PASS | 8 passed, 0 failed, PASS | 8 passed, 0 failed, PASS | 8 passed, 0 failed, PASS | 8 passed, 0 failed, PASS |
+| final netlist equal to its RTL (own job) | equivalent | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| hand-off views and their checks | built and checked | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| notch pins reaching the edge of the L (abstract); trial wires on their metal | every pin | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 | 523 of 523; 34 of 34 | 651 of 651; 42 of 42 | 651 of 651; 42 of 42 |
+| coverage: lines / branches | 90% | 100.0% / 99.3% | 100.0% / 99.3% | 100.0% / 99.4% | 100.0% / 98.7% | 100.0% / 99.4% | 100.0% / 99.3% | 100.0% / 99.4% |
+| mutants: all / control | 85% / 70% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% | 96.7% / 90.0% |
 
 ## Open items
 
-- **Release 1.4.** `make signoff` now rebuilds all seven levels and runs the sign-off command once on each with
-  `--release` against the committed runs/signoff.csv, with the memory log (about 3.5 to 4 hours expected). It has not
-  been run; until it passes at one commit, release 1.3 stands for A, B, C, the grade and the derivative, and D and E
-  are not signed off.
 - **Spare clusters and lanes.** The clusters follow a trial of the placement stage without spares. The final
   placement orders the ten quantizer stages in their column a little differently, so nine lanes of E take a
   neighbour's cluster, at 1.8 to 31.7 um from the cells that each connects (runs/spare_eco.rst).
-
 - **Packer mutants.** Sign-off's draw of mutants leaves three packer mutants as survivors on every level (the bars
   are met, 96.7% and 90%). No port of the block shows them, because the bank ends up with the same contents. The
   packer's unit bench catches them and a fourth from another draw, and runs in CI (tb/test_plan.rst, Packer unit
   bench); sign-off does not count it, since its mutant check runs the top-level bench.
-- **Memory.** In the release run of f760b03 two sign-off runs beside the hand-off lane used up to 48.1 of the
-  machine's 48.3 GiB. A ten-lane sign-off run's processes reach about 25 GB (D's and E's development runs), so
-  `make signoff` now runs the seven sign-off runs one at a time, with the two view lanes beside them, and logs the
-  memory every 20 s. Nothing else may run beside it.
+- **Memory.** A ten-lane sign-off run's processes reach about 25 GB (D's and E's development runs), so `make
+  signoff` runs the seven sign-off runs one at a time, with the two view lanes beside them, and logs the memory every
+  20 s. In the release run of 2797ec3 the machine used up to 27.2 GB of its 48.3 GiB. Nothing else may run beside it.
+- **Spare share.** D's spares are 2.98% of its placed cells, above the 1.5 to 2% that the plan expected, mostly the
+  57 grid clusters that keep every cell within about 20 um of a spare of each kind. The share is reported, not a
+  target (runs/spare_eco.rst).
 - **DRC windows (finding F6).** The sign-off command runs the deck on a draw of 98 of the die's 486 windows of 10 um,
   weighted towards windows with more layout. On A's layout (unchanged since release 1.1), 11 draws covered 258 of the
   486 windows, and on the grade's 9 draws covered 259; on each, all 16 windows that hold a notch pin were drawn. B's
   stream is the same as A's in all 16 notch pin windows and C's differs in one, which C's own draw covered. The windows
   of the ECOs' own cells and wires were drawn only by the default draws of B and C. On the derivative, 12 draws covered 251 of its 425 windows, all 14 notch pin windows among them.
-  No draw found a violation. Record: runs/drc_windows.rst.
+  D's default draw covered 2 of its 16 notch pin windows, and E's 44 of the 134 windows where its wiring differs from
+  D's (runs/release_1.4.rst). No draw found a violation. Record: runs/drc_windows.rst.
 - **Grade's shift SDC view.** No register's clock arrival lies within 1 ps of the sign-off helper's picks at all three
   corners in the grade's shift mode (nearest 1.20 ps), so that view counts from a register with a +3.69 ps offset on
   its `clk` budgets and is within 0.89 ps of sign-off's port slacks (doc/integration.rst, Speed grade at 1.25 GHz).
@@ -143,8 +135,7 @@ equivalence tools, their versions and which one runs each step are listed in too
   mode) into its handoff/ folder.
 - `make signoff` is the release run: every stage of the seven levels to GDS, one sign-off run with `--release` on
   each against runs/signoff.csv, equivalence and hand-off views of each, the own checks, spare reports, worst paths,
-  costs, the log excerpt and the table (release 1.3's run, of five levels with recorded runs too, took about 4.0
-  hours on 8 threads); each step runs even when an earlier one fails, and the closing lines list every step and
+  costs, the log excerpt and the table (release 1.4's run took about 3.5 hours on 8 threads); each step runs even when an earlier one fails, and the closing lines list every step and
   verdict and the memory peak.
 - `make grade` builds the 1.25 GHz speed grade in build/ermine_swc_1250/ (revision C's RTL, synthesized and laid out
   at 0.800 ns with the block's stage scripts and the grade's mode SDCs in constraints/ermine_swc_1250/);
