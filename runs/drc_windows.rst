@@ -181,3 +181,54 @@ stopped.
 Every kept draw reported only markers in the 12 or 13 rules that stock blocks break too (40,334 to 42,490 a draw),
 which sign-off does not judge. F6 stays open for the rest of the derivative's die: 251 of its 425 windows have been
 drawn.
+
+Release 1.4: revisions D and E
+------------------------------
+
+D's final layout (level ``ermine_swc_spare``, final DEF 517cf16d..., GDS d548f37d...) is a new implementation, so its
+16 notch pin windows were drawn on it. Draws were run on the release build of 2797ec3 after the release run had ended,
+with ``signoff run signoff/ermine_swc_spare.toml --only drc --seed N --out FOLDER -j 3``, each naming those two files by
+their sha256 in its report. The grade's kept seeds were taken first, and they sufficed; each draw below ran whole and
+passed drc:
+
+=========  ==========================================================================================================
+run        notch pin windows drawn (column, row); new ones first
+=========  ==========================================================================================================
+default    18,10 24,10 (the ``--release`` run)
+seed 101   21,10 23,10 25,10; 18,10
+seed 110   17,17 22,10 26,10; 21,10 24,10 25,10
+seed 157   17,12 17,15 20,10; 21,10 23,10
+seed 161   17,13 19,10; 21,10 24,10 25,10 26,10
+seed 151   17,14; 19,10 21,10 23,10 26,10
+seed 301   17,16; 24,10 25,10
+seed 302   17,11; 18,10 21,10 22,10
+seed 158   (none new); 17,11 17,15 19,10 20,10 22,10 24,10 26,10
+=========  ==========================================================================================================
+
+.. code-block:: text
+
+   == D (9 runs), --pins build/ermine_swc_spare/final/ermine_swc.def
+   distinct windows over 9 runs: 258 of 486
+   notch pin windows: 16 hold one of 651 notch pins; 16 of them drawn, 0 not
+
+E's final layout (level ``ermine_swc_spare_eco2``, final DEF 3aa00020..., GDS 5acbbf53...) holds D's cells on D's
+sites, and differs from D's stream in metal and via layers only (runs/release_1.4.rst, Hand-off checks). Its windows
+that matter are those where its wiring differs from D's, and the one notch pin window where its stream differs.
+Draws on it were run the same way with signoff/ermine_swc_spare_eco2.toml, on the seeds 101, 110, 157, 161 and 151;
+each ran whole and passed drc:
+
+.. code-block:: text
+
+   == E (6 runs), --eco D.def E.def --pins E.def --same-gds D.gds E.gds
+   distinct windows over 6 runs: 235 of 486
+   ECO windows: 134 hold one of 0 added cells or a wire of 1293 nets routed again; 104 of them drawn, 30 not
+   not drawn: 4,2 5,2 5,3 6,2 6,3 6,4 7,2 7,3 8,1 8,2 8,3 8,4 9,0 10,0 10,4 11,0 11,4 12,0 13,0 14,4 16,7 16,13 16,14
+              16,15 16,16 16,17 17,11 17,16 20,2 20,9
+   notch pin windows in which ermine_swc.gds differs from the start's stream: 1 hold one of 651 notch pins; 1 of them drawn, 0 not
+
+Every draw on D and E reported only markers in the 13 or 14 rules that stock blocks break too (45,923 to 50,648 a
+draw on D, 46,038 to 50,040 on E), which sign-off does not judge. 104 of E's 134 windows with changed wiring were drawn; of the 30 left out, 21 lie in
+rows 0 to 4 (y below 50 um), 6 in column 16 west of the notch's vertical edge, and 3 elsewhere (17,11, 17,16 and
+20,9; the first two hold notch pins, where E's stream is the same as D's, and were drawn on D). F6 stays open for the
+rest of D's die (258 of its 486 windows drawn) and for E's 30 windows left out, which were not checked by any other
+means.

@@ -232,7 +232,12 @@ D is a new layout, so its default draw stands for 98 of its 486 windows and 2 of
 windows that its change did not touch hold D's cells and wires. Of the 134 windows with a wire that differs from D's
 (1,293 nets whose routing in E's DEF differs from D's: the 640 that the stage destroyed and routed again, and 653
 others whose wires differ too, which the detailed router changed while it routed the 640; not traced net by net), E's draw covered 44; E's stream differs from D's in one notch pin window, which the draw
-covered. The windows left out were not checked by any other means; F6 stays open for them (runs/drc_windows.rst).
+covered.
+
+After the release run, further draws on the same build's layouts (runs/drc_windows.rst, Release 1.4), each passing
+drc: 8 seeds on D drew all 16 of its notch pin windows (258 of 486 windows over 9 runs), and 5 seeds on E drew 104 of
+its 134 windows with changed wiring (235 of 486 over 6 runs). The windows left out were not checked by any other
+means; F6 stays open for them.
 
 Hand-off views
 --------------

@@ -105,8 +105,8 @@ does not apply to either.
   486 windows, and on the grade's 9 draws covered 259; on each, all 16 windows that hold a notch pin were drawn. B's
   stream is the same as A's in all 16 notch pin windows and C's differs in one, which C's own draw covered. The windows
   of the ECOs' own cells and wires were drawn only by the default draws of B and C. On the derivative, 12 draws covered 251 of its 425 windows, all 14 notch pin windows among them.
-  D's default draw covered 2 of its 16 notch pin windows, and E's 44 of the 134 windows where its wiring differs from
-  D's (runs/release_1.4.rst). No draw found a violation. Record: runs/drc_windows.rst.
+  On D, 9 draws covered 258 windows, all 16 notch pin windows among them; on E, 6 draws covered 104 of the 134
+  windows where its wiring differs from D's, 30 not. No draw found a violation. Record: runs/drc_windows.rst.
 - **Grade's shift SDC view.** No register's clock arrival lies within 1 ps of the sign-off helper's picks at all three
   corners in the grade's shift mode (nearest 1.20 ps), so that view counts from a register with a +3.69 ps offset on
   its `clk` budgets and is within 0.89 ps of sign-off's port slacks (doc/integration.rst, Speed grade at 1.25 GHz).
@@ -121,7 +121,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The project's synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are listed in tools/README.rst.
 
-- `make test` is what CI runs (through .ci/run, 803 s on a clean clone of eebb4d4 with an empty HOME): the
+- `make test` is what CI runs (through .ci/run, 1,064 s on a clean clone of 665d203 with an empty HOME, beside three DRC draws on 12 threads): the
   sign-off command's lock, design, bench, coverage and mutant checks on the RTL, its lock, design and bench checks on
   the patched copies of revisions B and C, on the grade's sources at 0.800 ns, on the derivative's at eight lanes and
   on the copies of revisions D and E (B's and C's sources under their own configurations), the packer's unit bench on the RTL and on
