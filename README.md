@@ -121,7 +121,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The project's synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are listed in tools/README.rst.
 
-- `make test` is what CI runs (through .ci/run, 1,064 s on a clean clone of 665d203 with an empty HOME, beside three DRC draws on 12 threads): the
+- `make test` is what CI runs (through .ci/run, 1,045 s on a clean clone of 78e0c53 with an empty HOME): the
   sign-off command's lock, design, bench, coverage and mutant checks on the RTL, its lock, design and bench checks on
   the patched copies of revisions B and C, on the grade's sources at 0.800 ns, on the derivative's at eight lanes and
   on the copies of revisions D and E (B's and C's sources under their own configurations), the packer's unit bench on the RTL and on
