@@ -5,7 +5,8 @@ Ermine-SWC turns one syndrome round of soft readout into 8-bit edge weights for 
 deliver up to 256 measurement magnitudes a round. When the round closes, every edge lane composes 256 edges, one a cycle:
 it reads a map entry, gathers two magnitudes, merges them with two priors by boxplus, quantizes the result and writes it
 into its own weight bank, where the decoder reads it. This document gives what is seen at the ports and in the registers,
-fully enough to verify the block from. ``LANES`` is 8 (7 to 10 are legal builds; the ``PARAM`` register reports it).
+fully enough to verify the block from. ``LANES`` is 10 (7 to 10 are legal builds, and the eight-lane derivative has 8;
+the ``PARAM`` register reports it).
 
 Numbers below count cycles of ``clk``. "Cycle 0" is the cycle in which a signal is on the pins, so it is sampled at
 the rising edge that ends cycle 0 and its first effect can be seen in cycle 1.
@@ -58,8 +59,9 @@ The composer only collects while it is enabled and primed:
 
 - With ``CTRL.enable`` at 0, measurements and closes are discarded. A round that is already issuing finishes normally,
   with its weights and its ``dec_round_done``. A held close (below) is dropped when ``enable`` is cleared.
-- When ``enable`` is set, the composer first primes its select pipeline (three cycles, only while nothing is issuing).
-  ``STATUS.primed`` then reads 1. Measurements and closes before that are discarded.
+- When ``enable`` is set while ``primed`` is 0, the composer first primes its select pipeline (three cycles, only while
+  nothing is issuing). ``STATUS.primed`` then reads 1. Measurements and closes before that are discarded. Writing
+  ``enable`` with the value that it already has changes nothing.
 - Once enabled and primed, the first close seen starts collection. That close, and every measurement up to and including
   its cycle, are discarded. The measurements after it form the first round, which the next close ends.
 
@@ -139,17 +141,19 @@ Decoder read port
 
 With ``dec_ren`` high in cycle ``t`` and ``dec_raddr`` on the pins, ``dec_rdata`` holds word ``dec_raddr`` of every
 lane's bank in cycle ``t+3`` and keeps it until the next read's data arrives. ``dec_rdata`` is 0 after ``rst_n``.
-Reads may come every cycle. A read of slot ``r mod 4`` from the swap of round ``r`` until its ``dec_round_done``
-returns undefined data. The other three slots are stable until they are reused four rounds later, so after
-``dec_round_done`` the decoder has at least three rounds' time to read a slot.
+Reads may come every cycle. A read of slot ``r mod 4`` issued from the swap of round ``r`` to the cycle before its
+``dec_round_done`` returns undefined data. The other three slots are stable until they are reused four rounds later, so
+with a close every 256 cycles the decoder has 758 cycles after ``dec_round_done`` to read a slot (three rounds less ten
+cycles).
 
 APB port and registers
 ----------------------
 
 The port is an APB3 slave on ``pclk``. ``pready`` stays low until the transfer is answered. Transfers to the map and the
-registers cross into ``clk`` through a four-phase request and acknowledge handshake and take several ``pclk`` cycles. A
-transfer refused for its address is answered after at most two wait states. ``prdata`` is 0 on writes and on errors.
-``pslverr`` means that the transfer had no effect.
+registers cross into ``clk`` through a four-phase request and acknowledge handshake and take several ``pclk`` cycles.
+``pclk`` may stop between transfers. A transfer refused for its address, or a high-half map write that does not match
+the held low half, is answered after at most two wait states. ``prdata`` is 0 on writes and on errors. ``pslverr`` means
+that the transfer had no effect.
 
 Address map (byte addresses; ``paddr[1:0]`` must be 0):
 
@@ -165,7 +169,8 @@ address            name           access bits
 ``0x8010``         ``PARAM``      RO     ``[7:0]`` LANES
 ================== ============== ====== ===================================================================
 
-Unused bits read 0 and ignore writes. Writes to ``SATURATION``, ``PARAM`` and the read-only bits of ``STATUS`` have no
+Unused bits read 0 and ignore writes. A register read returns its fields as they stand in one ``clk`` cycle, when the
+core serves the request. Writes to ``SATURATION``, ``PARAM`` and the read-only bits of ``STATUS`` have no
 effect and answer OKAY. Any other address, a misaligned address (``paddr[1:0]`` not 0) and a map lane at or above
 ``LANES`` answer PSLVERR.
 
@@ -197,6 +202,9 @@ second close while one is held                                   merges into the
 close while disabled or not yet primed                           discarded, with its measurements
 first close after enable and priming                             discarded, starts collection
 ``enable`` cleared during a round                                the round finishes, a held close is dropped
+close around the ``CTRL`` write that clears ``enable``           the round is composed, with its weights and
+                                                                 ``dec_round_done``, or dropped with its measurements,
+                                                                 never in part
 two valid entries with one ``edge`` in a round                    the later entry's weight stays
 entry with ``valid`` = 0                                         writes nothing
 decoder read of the slot being composed                          undefined data
@@ -224,8 +232,10 @@ synchronizer stages of each domain, the core's reset state crossing to the APB s
 - While the APB side sees the core in reset, every transfer answers PSLVERR with no effect. A transfer already waiting
   on the core when it enters reset ends with PSLVERR, unless the core had already answered it, in which case it ends with
   that answer. After such a PSLVERR a map write may or may not have been committed.
-- A transfer that starts in the first cycles after ``rst_n`` rises, while the APB side still sees the core in reset (up
-  to about three ``pclk`` cycles), answers PSLVERR with no effect. Later transfers are served normally.
+- A transfer set up in the ``pclk`` cycle in which ``rst_n`` rises or in the two after it may answer PSLVERR with no
+  effect. Later transfers are served normally.
+- Decoder reads in the ``clk`` cycle in which ``rst_n`` rises and in the two after it may be ignored; later reads are
+  served.
 
 ``presetn`` alone:
 
@@ -237,11 +247,12 @@ synchronizer stages of each domain, the core's reset state crossing to the APB s
   with ``psel`` high in cycle 2 is taken up there in whichever phase it is, with the address, direction and write
   data of cycle 2. A master that held ``psel`` and ``penable`` high through the reset is therefore answered, and a
   transfer set up in cycle 0 or 1 is served like one set up in cycle 2.
-- A transfer taken up in cycle 2 that the slave refuses by itself (an address error, or a high-half write, since the
-  holding register is empty) has ``pready`` and ``pslverr`` high in cycle 4. Any other transfer is served after the
-  handshake, later than that.
+- A transfer taken up in cycle 2 that the slave refuses by itself (an address error, a high-half write, since the
+  holding register is empty, or any transfer while the APB side sees the core in reset) has ``pready`` and ``pslverr``
+  high in cycle 4. Any other transfer is served after the handshake, later than that.
 
-Both together: the block starts as after power-up, with ``enable`` at 0 and ``primed`` at 0.
+Both together: the registers start as after power-up, with ``enable`` and ``primed`` at 0, and maps and banks keep their
+contents.
 
 Revisions B and C
 -----------------
@@ -275,7 +286,7 @@ A valid entry whose rounded weight is above 255 (so that 255 is written) sets th
 - Where an entry saturates in the same cycle as the write that clears its flag, the flag stays set, so no saturation is
   lost.
 - ``rst_n`` clears every flag. ``presetn`` alone leaves the flags as they are.
-- Bits ``31:LANES`` read 0. A read returns the flags as they stand when the core serves the request.
+- Bits ``31:LANES`` read 0.
 
 Scan
 ----
